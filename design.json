@@ -65,7 +65,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=vt_order,gated_fill,period_change,waw"
+      "+test=vt_order,gated_fill,period_change,waw,pair_order"
     ]
   },
   "spec": "doc/interface.rst",

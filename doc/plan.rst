@@ -886,6 +886,14 @@ its runs together take less than 40 seconds:
      - Fabric reset alone in mid-traffic and during an access, and an access in the first cycle after it
    * - random
      - Random traffic, broadcasts and register accesses, over a few seeds
+   * - vt_order, gated_fill, period_change, waw
+     - The review cases of doc/design_review.rst (DR-12 to DR-15), run together in one simulation
+   * - pair_order
+     - Rounds that fill the window and drain it one pick a cycle, with each partition on its own stride so
+       that finish times rank the slots. The round orders put nearly every ordered pair of entries (8,992 of
+       9,120) next to each other at one level, with all row hits and with none, and one round checks drain
+       mode. Writes 30 and 31 never meet reads 32 to 63, since a full read queue and 32 writes cannot be
+       accepted together. It runs in the same simulation as the review cases.
 
 Sign-off is the installed ``signoff run`` on ``papayo_bwr``, against the specification's limits in
 signoff/papayo_bwr.limits.toml. The project's own scripts cover the scan shift simulation through every chain, a

@@ -2641,6 +2641,191 @@ module papayo_bwr_tb;
     finish_run(4000);
   endtask
 
+  // Full-window order
+  // Partition p runs at stride p + 1, so one request from each of n idle partitions ranks by partition
+  // number, and we set the rank of every slot by the partition that we send into it. A round fills n slots
+  // with the credits held and then drains them one pick per cycle. Consecutive ranks sit on different
+  // banks, so no mask falls between them and each pick has the next rank as its runner-up. Over the rounds
+  // of a slot set the ranks follow paths that hold every ordered pair of the set as neighbours, so each
+  // pair meets as first and second of one pick. The n zigzag paths of n points do this once per pair.
+  function automatic int zigzag(input int n, input int path, input int position);
+    int start;
+    int step;
+    int vertex;
+    start = path % (n / 2);
+    step = (path < n / 2) ? position : n - 1 - position;
+    if (step == 0)
+      vertex = start;
+    else if (step % 2 == 1)
+      vertex = start + (step + 1) / 2;
+    else
+      vertex = start - step / 2;
+    return (vertex + n) % n;
+  endfunction
+
+  // The first slot set only needs the pairs between reads 0 to 31 and reads 32 to 63, since the other two
+  // sets hold the rest. Path s alternates read (s + k) mod 32 with read 32 + (2s + k) mod 32, and two more
+  // paths add the 32 pairs that those leave out, from read 32 + (2s - 1) mod 32 to read s.
+  function automatic int cross_vertex(input int path, input int position);
+    int half;
+    int index;
+    index = position / 2;
+    if (path < 32)
+      return (position % 2 == 0) ? (path + index) % 32 : 32 + (2 * path + index) % 32;
+    half = path - 32;
+    if (position < 32)
+      return (position % 2 == 0) ? 32 + (2 * (16 * half + index) + 31) % 32 : 16 * half + index;
+    index = (position - 32) / 2;
+    return (position % 2 == 0) ? 16 * (1 - half) + index : 32 + 2 * index;
+  endfunction
+
+  // Slot sets: every read; reads 0 to 31 with every write; reads 32 to 63 with writes 0 to 29, over parked
+  // entries in reads 0 to 31. Window slots are numbered with the writes from 64. Writes 30 and 31 never
+  // meet reads 32 to 63 here, because a full read queue and 32 writes cannot be accepted together.
+  function automatic int order_slot(input int set, input int vertex);
+    case (set)
+      0: return vertex;
+      1: return (vertex < 32) ? vertex : 32 + vertex;
+      default: return 32 + vertex;
+    endcase
+  endfunction
+
+  // A path of -1 gives slot k of the set rank k.
+  function automatic int order_vertex(input int set, input int n, input int path, input int position);
+    if (path < 0)
+      return position;
+    if (set == 0)
+      return cross_vertex(path, position);
+    return zigzag(n, path, position);
+  endfunction
+
+  task automatic order_round(input int set, input int n, input int path, input bit hit, output bit in_order);
+    int rank_of [96];
+    int ranks [$];
+    int tags [64];
+    int tag;
+    int at;
+    int bank;
+    int released;
+    int waited;
+    bit write;
+
+    for (int s = 0; s < 96; s++)
+      rank_of[s] = -1;
+    for (int r = 0; r < n; r++)
+      rank_of[order_slot(set, order_vertex(set, n, path, r))] = r;
+
+    // Slots are taken lowest first in each direction. In the last set the writes go in first, so that
+    // back-to-back reads can still reach the last read slot while two write slots are free.
+    at = cycle + 1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int s = 0; s < 96; s++) begin
+        write = s >= 64;
+        if (rank_of[s] >= 0 && write == ((set == 2) == (pass == 0))) begin
+          bank = rank_of[s] % 32;
+          schedule_request(at, rank_of[s], bank, row_of(5'(bank), hit ? 0 : 1), write);
+          ranks.push_back(rank_of[s]);
+        end
+      end
+    foreach (ranks[i]) begin
+      wait_accepted(tag, at, 100);
+      tags[ranks[i]] = tag;
+    end
+    ctrl_cycles(4);
+
+    issue_log.delete();
+    issue_log_on = 1'b1;
+    released = 0;
+    while (released < n) begin
+      if (credits_held > 0) begin
+        release_credits(1);
+        released++;
+      end
+      @(posedge ctrl_clk);
+    end
+    waited = 0;
+    while (issue_log.size() < n) begin
+      @(posedge ctrl_clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("pair_order: %0d of %0d requests issued in set %0d, path %0d", issue_log.size(), n, set, path));
+    end
+    issue_log_on = 1'b0;
+    in_order = 1'b1;
+    for (int r = 0; r < n; r++)
+      in_order &= int'(issue_log[r].request.tag) == tags[r];
+  endtask
+
+  task automatic run_pair_order();
+    int  tag;
+    int  at;
+    int  n;
+    int  rounds;
+    int  late;
+    int  waited;
+    bit  in_order;
+    bit  ok;
+
+    start_up();
+    for (int p = 0; p < 64; p++)
+      write_stride(p, 32'(p));
+
+    // DRAIN_HIGH of 127 keeps write-drain mode off, so reads and writes rank by finish time alone.
+    write_drain(32'h0000_007F);
+
+    // every bank open, rows 0 hit and rows 1 miss
+    for (int b = 0; b < 32; b++)
+      schedule_broadcast(cycle + 2 + b, OP_ACTIVATE, b, row_of(5'(b), 0));
+    spend_credits();
+    waited = 0;
+    while (outstanding != 0 || bcast_queue.size() != 0) begin
+      @(posedge ctrl_clk);
+      waited++;
+      if (waited > 400)
+        fail("pair_order: the requests that spend the credits did not issue");
+    end
+    ctrl_cycles(4);
+
+    for (int set = 0; set < 3; set++) begin
+      n = (set == 2) ? 62 : 64;
+      rounds = (set == 0) ? 34 : n;
+
+      // Partition 63 at MAX 0 without HARDLIM is demoted, so its parked entries sit below every round.
+      if (set == 2) begin
+        write_max(63, 32'h0);
+        for (int i = 0; i < 32; i++)
+          schedule_request(cycle + 1, 63, i, row_of(5'(i), 2), 1'b0);
+        for (int i = 0; i < 32; i++)
+          wait_accepted(tag, at, 100);
+        ctrl_cycles(4);
+      end
+
+      late = 0;
+      for (int path = 0; path < rounds; path++) begin
+        order_round(set, n, path, path % 2 == 0, in_order);
+        late += !in_order;
+      end
+      directed(late == 0, $sformatf("pair_order: slot set %0d issued in finish-time order in every one of %0d rounds (%0d did not)",
+                                    set, rounds, late));
+
+      // Drain mode from 24 writes. The writes must pass the 32 reads, which all rank ahead of them, until
+      // eight writes are left.
+      if (set == 1) begin
+        write_drain(32'h0000_0818);
+        order_round(1, 64, -1, 1'b1, in_order);
+        ok = 1'b1;
+        for (int r = 0; r < 20; r++)
+          ok &= issue_log[r].request.write && int'(issue_log[r].request.partid) == 32 + r;
+        directed(ok, "pair_order: in drain mode the first 20 issues are writes in finish-time order, ahead of every read");
+        write_drain(32'h0000_007F);
+      end
+    end
+
+    write_max(63, 32'h0000_FFFF);
+    end_directed("pair_order");
+    finish_run(4000);
+  endtask
+
   // watchdog, restarted by every case
   initial begin
     int  watchdog_us;
@@ -2660,7 +2845,7 @@ module papayo_bwr_tb;
   function automatic bit known_case(input string name);
     case (name)
       "workload", "limits", "rowhit", "regs", "credits", "idle_vnow", "throttle", "ctrl_reset", "fab_reset",
-      "random", "vt_order", "gated_fill", "period_change", "waw":
+      "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order":
         return 1'b1;
       default:
         return 1'b0;
@@ -2683,6 +2868,7 @@ module papayo_bwr_tb;
       "gated_fill": run_gated_fill();
       "period_change": run_period_change();
       "waw":        run_waw();
+      "pair_order": run_pair_order();
     endcase
   endtask
 
