@@ -5,8 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR  ?= $(ROOT)/build/flow
 UNITS_DIR ?= $(ROOT)/build/flow-units
 
-# Every run uses the same thread count, so that placement repeats exactly.
-NUM_CORES := 8
+# Every run uses the same thread counts, so that results repeat exactly:
+# eight up to the clock tree, twelve for routing and finishing, which run
+# alone on the machine.
+NUM_CORES   := 8
+ROUTE_CORES := 12
 
 # The platform assigns DONT_USE_CELLS after the design configuration, so it is
 # set here. DFFHQx4 has no scan twin and must never be mapped.
@@ -47,16 +50,20 @@ cts:
 	$(ORFS) cts
 
 grt:
-	$(ORFS) grt
+	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) grt
 
 route:
-	$(ORFS) route
+	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 finish:
-	$(ORFS) finish
+	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 gds:
-	$(ORFS) gds
+	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
 
 # hand-off views in build/views, from the final database unless VIEWS_ODB
 # names another. Each Liberty model is written in a session of its own.

@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/flow_util.tcl
 
 set block [ord::get_db_block]
 
+
 # trunk nets
 # A clock net is above the final leaf buffers when one of its loads is a
 # buffer or clock gate that drives a net in turn.

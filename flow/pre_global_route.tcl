@@ -10,6 +10,19 @@ set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 
 pad_wide_cells
+source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
+
+# congestion left to the detailed router
+# The stock step routes once more after its power recovery, without the
+# -allow_congestion that GLOBAL_ROUTE_ARGS gives the first route, and stops
+# there on the overflow that the first route was allowed to leave.
+rename ::global_route ::stock_global_route
+proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+    }
+    ::stock_global_route {*}$args
+}
 
 # clock rules
 # The tree builder gives the root nets of its trees a double-spacing rule.
@@ -27,9 +40,18 @@ foreach net [[ord::get_db_block] getNets] {
 puts "clock rules: non-default rule taken off $ruled nets"
 
 # layers
-# With signals on M2 to M7, the router moved parts of clock nets above the
-# leaf buffers to lower layers where signal wires filled M6 (1,539 guides on
-# M2 to M5, among them a horizontal M4 run of the trunk). Signals therefore
-# stay on M2 to M5 and leave M6 and M7 to those clock nets. Leaf clock nets,
-# which drive registers, count as signals here.
-set_routing_layers -signal M2-M5 -clock M6-M7
+# Signals on M2 to M5 alone left long nets on the thin layers (46 and 36 ohm/um
+# on M2 and M3 against 12 on M6 and M7), which cost about 240 ps at global
+# routing, and the detailed router could not clear the crowding. Signals
+# therefore use M6 and M7 as well, and the clock nets above the leaf buffers
+# keep the M6 to M7 range of their own. The rule report measures how much of
+# them the router still takes below M6.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# capacity
+# The platform holds back a quarter of every layer. Only M2 and M3 serve pin
+# access, and the reserved tracks of M5 and M6 are obstructed already, so the
+# upper layers keep a tenth. The first route of this outline overflowed
+# mostly in the horizontal direction, over the window region.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10

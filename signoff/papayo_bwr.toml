@@ -2,6 +2,10 @@
 include = "signoff/papayo_bwr.limits.toml"
 design = "design.json"
 
+# Gate-level runs, proofs and decks on about 155,000 placed cells take several
+# times the tool's default time-outs.
+patience = 3
+
 [files]
 synth = "build/flow/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
