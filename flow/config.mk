@@ -100,8 +100,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 
 # Each pass of the detailed router costs many minutes at this size, so it
-# stops after 10 passes and the sign-off run reports what is left.
-export DETAILED_ROUTE_END_ITERATION = 10
+# stops after ten passes (the count starts at 0) and the sign-off run reports
+# what is left.
+export DETAILED_ROUTE_END_ITERATION = 9
 
 # The stock repair after global routing buffers a large net one repeater at a
 # time and reroutes after each. On this design it had not finished its first

@@ -107,3 +107,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - \-
      - 18,513 (placement)
      - place-unified.rst
+   * - route-frozen
+     - 4758b3a, 4544db0
+     - global route; detailed route stopped at 30% of its first pass
+     - -528.4 (global routes)
+     - -873.0 (global routes)
+     - -25.3 (global routes)
+     - 2,164
+     - 91,437 at 30% of the first pass (router)
+     - \-
+     - route-frozen.rst
