@@ -71,11 +71,9 @@ Tcl and GNU make.
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and one Liberty model per corner (each in a session of its own), SDC. It has run on the clock-tree database up to the SPEF step, which stops on a database without routed wires; it has not run on a routed database |
 
-`make test` took about 70 minutes from a clean clone on 15 cores shared with other runs, on the earlier RTL: the
-function checks about 12 minutes and the flow through detailed placement about 50, which is well over the 20
-minutes CI aims at. On the frozen RTL the Verilator build of the bench alone took 27 minutes on three threads, so
-CI will take longer still; it has not been timed. Coverage is in CI through `signoff run --only ...,coverage`,
-with no exclusions.
+`make test` on the frozen RTL took 77 minutes (4,602 s) in CI at commit 21e88ad, well over the 20 minutes CI aims
+at. Synthesis (about 35 minutes) and the Verilator build of the bench (about 27 minutes on three threads) were the
+longest steps when run alone. Coverage is in CI through `signoff run --only ...,coverage`, with no exclusions.
 
 The SDCs source /opt/signoff/sdc.tcl, the sign-off tool's procedure that sets port budgets against the built
 clock tree, so a user of the constraints needs that file too.
