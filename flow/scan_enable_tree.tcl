@@ -2,8 +2,8 @@
 
 # Timing repair never sees scan_en, since both modes hold it by case analysis,
 # so the port drove every scan flop, clock gate and scan_out gate on one net
-# of about 16,500 pins. Such a net stalls the detailed router and the antenna
-# check for hours and breaks any slew limit in shift. We build a three-level
+# of about 16,500 pins. Such a net slows every pass of both routers, and its
+# transition in shift would be far beyond the library's. We build a three-level
 # tree by hand instead: one buffer for each 12 um tile of loads, one for each
 # group of 4 x 3 tiles, and a root buffer at the port.
 

@@ -96,7 +96,8 @@ Memory grew by 6 to 11 GB for every tenth of the pass, and the machine has 47 GB
 killed for memory before reaching half way. We stopped it at 30%. The trial netlist's first pass had ended with
 95,262 violations in all on M2 to M5; this one had 91,437 after less than a third.
 
-So this pass reached no routed database, no fill and no GDS, and the whole sign-off run, the rule report on
+flow/post_detail_route.tcl, which writes the routed database ahead of the step's antenna check, has therefore
+not run yet. So this pass reached no routed database, no fill and no GDS, and the whole sign-off run, the rule report on
 routed wires, ``make views`` on a routed database and the final-netlist checks did not run. The scan-shift
 and clock scripts were run on the global-route database (below).
 
