@@ -126,6 +126,22 @@ In the order in which they should be fixed:
    window, or the loop trial's later release of the picked entry (run place-loop-trial) are the options.
 4. Hold (-25.3 ps at FF on global routes) and clock insertion (see below), once the route fits.
 
+Larger outline, placement only
+------------------------------
+
+To see what growing the outline would cost, the frozen RTL's synthesis was floorplanned and placed once more on
+a die of 271.296 x 169.56 um (1.24 times the area, aspect 1.6, core edges kept on the grid that the macro pins
+need) with ``PLACE_DENSITY=0.50`` given on the command line, so that cells spread over the added area::
+
+                               243.648 x 152.28 um    271.296 x 169.56 um
+    utilization after repair         57.0%                 46.2%
+    setup WNS at SS                -218.5 ps             -326.4 ps
+    setup TNS at SS                 -26.2 ns             -117.9 ns
+
+The pick loop grows with the window region, so a larger outline alone trades the routing problem for a larger
+timing one, which points to the first fix above. Global routing of that placement had not finished when this
+record was written, so its overflow is not known.
+
 Checks on the global-route database
 -----------------------------------
 
