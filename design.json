@@ -11,7 +11,7 @@
     "rtl/bwr_order_matrix.v",
     "rtl/bwr_window_entry.v",
     "rtl/bwr_window.v",
-    "rtl/bwr_pick.v",
+    "rtl/bwr_select_direction.v",
     "rtl/bwr_selector.v",
     "rtl/bwr_egress.v",
     "rtl/bwr_accounting.v",

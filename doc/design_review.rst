@@ -130,8 +130,10 @@ interface description.
        reads from finish time 200 up. The read wins every tie of levels, one write never starts drain mode, and the
        write is still queued after ``vnow`` passes 1,000,000.
      - high
-     - One order matrix over all 96 entries (4,560 bits), so a level is served in virtual-time order across both
-       directions. Drain mode still lets a write win a same-level read. The cell count grows by about 2,000 pairs.
+     - The read and write winners compare by rank: the level, raised by half a step when an eligible entry of that
+       side at that level is behind ``vnow``. Once ``vnow`` passes the write's finish time it outranks reads that are
+       not behind, and ties of two behind sides alternate. A first fix with one order matrix over all 96 entries
+       (4,560 bits) could not be routed (runs/route-frozen.rst).
      - vt_order
    * - DR-13
      - Eight partitions with a hard maximum of 8 and an entry cap of 8 queue eight reads each and reach their

@@ -605,8 +605,9 @@ Ordering and conflicts
      - Each request of a partition is stamped from the previous one's finish time, forwarded from S3 when the
        previous one is one cycle ahead. With stride 256 and ``vnow`` 1,000, an idle partition's requests accepted in
        cycles 0 and 1 get 1,256 and 1,512. Requests of one partition, direction and level issue in acceptance
-       order. A row hit or a level change can put a later one first. Across directions the order follows the
-       levels and virtual time, as for any two requests. One partition is never picked in two consecutive cycles.
+       order. A row hit or a level change can put a later one first. Across directions the read and write winners
+       compare by rank (level, then whether ``vnow`` has passed an entry of that level), as doc/plan.rst gives under
+       Selection and levels. One partition is never picked in two consecutive cycles.
    * - One bank
      - One bank is never picked in two consecutive cycles. Otherwise requests to one bank leave by level and
        virtual time like any others.

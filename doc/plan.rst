@@ -201,21 +201,39 @@ Eligible entries fall into six levels, highest first:
    * - 0
      - demoted
 
-Demoted wins over below minimum when both are set, which can happen with MIN above MAX. The 64 read and 32 write
-entries compete as one set of 96. The eligible entry of the highest level wins, and within a level the entry that
-precedes the others in the order matrix, whatever its direction. The one exception is write-drain mode, in which a
-write beats a read of the same level whatever their order. Write-drain mode is a register updated at every edge from
-the number of valid write entries *W* in that cycle. It is set when *W* reaches ``DRAIN_HIGH``, cleared when *W*
-falls to ``DRAIN_LOW``, and held in between.
+Demoted wins over below minimum when both are set, which can happen with MIN above MAX. Each direction has its own
+winner: the eligible entry of the highest level, and within that level the one that precedes the others in the
+direction's order matrix. The read and write winners are then compared by rank. A side's rank is its winner's level,
+raised by half a step when any eligible entry of that side at that level is behind (see Finish times). The higher
+rank wins. At equal ranks the read wins, except in two cases:
 
-One order per direction, with the read winning equal levels, would not do. A write of partition A with finish time
-100 could then wait without limit behind a stream of same-level reads of B and C with finish times of 200 and up,
-because one write never reaches ``DRAIN_HIGH``. One order over both directions issues that write first, as
-virtual-time order within a level requires.
+* In write-drain mode the write wins whenever its level is at least the read's, behind flags aside.
+* When both sides are behind at their level, the two directions take turns. A one-bit turn register, cleared at
+  reset, says which side wins the next such tie, and flips at each edge at which such a tie is decided.
+
+Write-drain mode is a register updated at every edge from the number of valid write entries *W* in that cycle. It is
+set when *W* reaches ``DRAIN_HIGH``, cleared when *W* falls to ``DRAIN_LOW``, and held in between.
+
+Within a level, virtual-time order across directions therefore holds to within the behind flag. A write of partition
+A with finish time 100 that is queued behind a stream of same-level reads of B and C with finish times of 200 and up
+waits for three reads at most: the first, which moves ``vnow`` to 200, and the two picked before the write's behind
+flag is set. The write is then behind while the read winner is not, and it goes next. This bound assumes that the
+read winner is not behind when the write's flag is set. Where ``vnow`` passes reads of the write's level together
+with the write (equal finish times, or reads held back by the bank and partition masks), both sides are behind, and
+the write can wait for one more read, by the turn rule. Both sides are behind whenever ``vnow`` has passed entries
+of both directions, for example after higher-level picks moved it on, and the turns give neither direction two such
+ties in a row. Two requests that are both ahead of ``vnow`` leave in read-first order, so a write with an earlier
+finish time can follow a read with a later one by the reads it takes to move ``vnow`` past it.
+
+An order over both directions would follow virtual time exactly. It was built first, as a matrix over all 96 entries
+(4,560 bits), and it more than doubled the wire of the window: global routing of that netlist needed 61% of every M2
+to M7 track and the detailed router could not finish (runs/route-frozen.rst). We went back to two matrices of 2,016
+and 496 bits, with the rank compare after them, in a core sized for that netlist (see Outline).
 
 Bit (*i*, *j*) of the order matrix says that entry *i* precedes entry *j*. Both bits of a pair are kept as one stored
-bit, so the 96 entries need 96 x 95 / 2 = 4,560 bits. The pair is written when the later of the two is inserted. Only
-one request is inserted per cycle, and every live entry, read or write, compares its finish time with it. The live
+bit, so the 64 read entries need 64 x 63 / 2 = 2,016 bits and the 32 write entries 496. The pair is written when the
+later of the two is inserted. Only one request is inserted per cycle, and every live entry of its direction compares
+its finish time with it. The live
 entry *i* precedes the new entry *n* when *i* is behind, or when (*ft*\ :sub:`n` - *ft*\ :sub:`i`) mod 2^26 is below
 2^25, which is the sign bit of one subtraction. So on equal finish times the older entry goes first. This differs
 from "*ft*\ :sub:`i` is not later than *ft*\ :sub:`n`" only at a difference of exactly 2^25, which no live pair can
@@ -616,11 +634,16 @@ nearly twice the target for the whole block.
      - ``papayo_bwr``, flat
      - 125,031
      - ORFS synthesis at the slow corner, yosys stat (run synth-unified in runs/)
+   * - 96 (64 / 32), one order per direction and the rank compare
+     - ``papayo_bwr``, flat
+     - 100,134
+     - ORFS synthesis at the slow corner, yosys stat (run route-split in runs/)
 
 The cell count falls with the depth, so 96 entries, the smallest accepted depth, is the one nearest 50,000, and the
-design has 64 read and 32 write entries. One order over both directions (see Selection and levels) added 2,048
-pairs and 33,703 cells to that netlist, with 2,048 matrix flops and 896 flops for the issues left. The window is never shrunk by any other means, and no logic is added to
-reach a size.
+design has 64 read and 32 write entries. One order over both directions added 2,048 pairs and 33,703 cells, with
+2,048 matrix flops and 896 flops for the issues left, and it could not be routed. With one order per direction and
+the rank compare (see Selection and levels) the netlist has 100,134 cells and 13,963 flops, the issues left
+included. The window is never shrunk by any other means, and no logic is added to reach a size.
 
 Two things follow from the shorter write queue. One descriptor macro holds all 32 write slots, so the block has
 three descriptor macros (``u_desc_rd0``, ``u_desc_rd1``, ``u_desc_wr0``) and eight fakeregfile macros in all, where
@@ -671,20 +694,27 @@ the eight at 96 entries. Taps and end caps add about 1%.
      - 1,728
      - 32,150
      - 227 x 142
-   * - 96, chosen, from the synthesized netlist
+   * - 96, one order over both directions
      - 15,728
      - 1,169
      - 1,524
      - 35,411
      - 243.6 x 152.3 (die), 239.3 x 148.0 (core)
+   * - 96, chosen, one order per direction
+     - 12,788
+     - 1,019
+     - 1,524
+     - 29,777
+     - 226.4 x 141.5 (die), 222.0 x 137.2 (core)
 
 The requirements' own estimate (8,000 um\ :sup:`2` of cells before scan) gives 20,900 um\ :sup:`2`, about 183 by
-114 um, which is where the first floorplan started. The synthesized netlist at 96 entries, with one order matrix
-over both directions, has 15,728 um\ :sup:`2` of cells in 125,031 cells (16,010 of them flops), so the chosen core is
-35,411 um\ :sup:`2` and the die 243.648 by 152.28 um. The die is 564 rows tall and 564 x 0.432 um wide, a multiple of
-both the site and the M4 pitch. The core's 548 rows leave the same remainder modulo 8 rows as the earlier outline,
-so that the pins of both macro rows sit on M4 tracks. The outline is recomputed from the netlist after the scan swap,
-once the depth is chosen, and fixed at RTL freeze.
+114 um, which is where the first floorplan started. The synthesized netlist with one order per direction has
+12,788 um\ :sup:`2` of cells (14,312 with the macros in the yosys report, less the 1,524 above) and 13,963 flops, so
+the core must hold 29,777 um\ :sup:`2`. The die is N rows tall and N x 0.432 um wide, a multiple of both the site and
+the M4 pitch, and its core of N - 16 rows must leave 4 rows modulo 8, as every earlier outline did, so that the pins
+of both macro rows sit on M4 tracks. N = 516 gives a core of 29,510 um\ :sup:`2`, just short, so N = 524: a die of
+226.368 by 141.48 um and a core of 30,456 um\ :sup:`2`, which puts the estimate at 50.9%. The one-order netlist had a
+die of 243.648 by 152.28 um (N = 564). The outline is recomputed from the netlist after the scan swap, once the depth is chosen, and fixed at RTL freeze.
 
 Pins
 ~~~~
@@ -889,11 +919,11 @@ its runs together take less than 40 seconds:
    * - vt_order, gated_fill, period_change, waw
      - The review cases of doc/design_review.rst (DR-12 to DR-15), run together in one simulation
    * - pair_order
-     - Rounds that fill the window and drain it one pick a cycle, with each partition on its own stride so
-       that finish times rank the slots. The round orders put nearly every ordered pair of entries (8,992 of
-       9,120) next to each other at one level, with all row hits and with none, and one round checks drain
-       mode. Writes 30 and 31 never meet reads 32 to 63, since a full read queue and 32 writes cannot be
-       accepted together. It runs in the same simulation as the review cases.
+     - Rounds that fill one direction and drain it one pick a cycle, with each partition on its own stride so
+       that finish times rank the slots. The round orders put every ordered pair of read entries (4,032) and of
+       write entries (992) next to each other at one level. Mixed rounds of reads 0 to 31 and every write, at
+       mixed levels, are replayed pick by pick against the rank rule, with drain mode off and at two settings of
+       the drain marks. It runs in the same simulation as the review cases.
 
 Sign-off is the installed ``signoff run`` on ``papayo_bwr``, against the specification's limits in
 signoff/papayo_bwr.limits.toml. The project's own scripts cover the scan shift simulation through every chain, a

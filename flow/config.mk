@@ -46,8 +46,8 @@ export POST_SYNTH_TCL         = $(FLOW_SCRIPTS)/post_synth.tcl
 # floorplan
 # Die 1.6 times as wide as tall, core inset 2.16 um on every side so that rows,
 # the M4 tracks at the macro pins and the south macros share one grid.
-export DIE_AREA            = 0 0 243.648 152.28
-export CORE_AREA           = 2.16 2.16 241.488 150.12
+export DIE_AREA            = 0 0 226.368 141.48
+export CORE_AREA           = 2.16 2.16 224.208 139.32
 export MACRO_CHANNEL_WIDTH = 5.0
 export MACRO_ROWS_HALO_X   = 0.108
 export MACRO_ROWS_HALO_Y   = 0.27
@@ -68,8 +68,8 @@ export PRE_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL            = $(FLOW_SCRIPTS)/report_place.tcl
 
 # The placement improver after legalization left two cells inside the padding
-# of their neighbours on the 243.6 x 152.3 um outline (DPL-0033), so the flow
-# keeps the legalizer's result as it is.
+# of their neighbours (DPL-0033), so the flow keeps the legalizer's result as
+# it is.
 export ENABLE_DPO = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 

@@ -184,6 +184,7 @@ module bwr_model #(
     logic [3:0]  credits;
     logic [25:0] vnow;
     logic        drain_mode;
+    logic        tie_turn;                  // 1: the write takes the next behind tie
 
     // accounting
     logic [15:0] period_count;
@@ -382,17 +383,6 @@ module bwr_model #(
         return !ahead_at_insert(second, first);
     endfunction
 
-    // one order over both directions, except that in drain mode a write beats a read of its level
-    function automatic logic beats(input int challenger, input int holder);
-        logic challenger_write;
-        logic holder_write;
-        challenger_write = challenger >= READ_ENTRIES;
-        holder_write = holder >= READ_ENTRIES;
-        if (drain_mode && challenger_write != holder_write)
-            return challenger_write;
-        return precedes(challenger, holder);
-    endfunction
-
     // reset synchronizers
     always @(posedge ctrl_clk) begin
         ctrl_reset_meta <= ctrl_rst_n;
@@ -420,13 +410,22 @@ module bwr_model #(
     // controller
     always @(posedge ctrl_clk) begin : controller
         int          i;
+        int          read_winner;
+        int          write_winner;
         int          winner;
         int          alloc_index;
         int          free_read;
         int          free_write;
         int          valid_read;
         int          valid_write;
-        logic [2:0]  winner_level;
+        logic        read_found;
+        logic        write_found;
+        logic [2:0]  read_level;
+        logic [2:0]  write_level;
+        logic        read_behind;
+        logic        write_behind;
+        logic        behind_tie;
+        logic        take_write;
         logic [2:0]  level;
         logic        pick_now;
         logic        boundary;
@@ -494,6 +493,7 @@ module bwr_model #(
             credits <= 4'(ISSUE_CREDITS);
             vnow <= 26'd0;
             drain_mode <= 1'b0;
+            tie_turn <= 1'b0;
             period_count <= 16'd0;
             period_log2 <= 5'd16;
             acct_valid <= 1'b0;
@@ -547,20 +547,64 @@ module bwr_model #(
             limit_broadcast = access_step == STEP_3 && (access_kind == REG_MIN || access_kind == REG_MAX)
                            && access_write && !access_error;
 
-            // pick over all entries of both directions
-            pick_now = 1'b0;
-            winner = 0;
-            winner_level = 3'd0;
-            for (i = 0; i < ENTRIES; i++) begin
+            // read and write winners, each in its own order
+            read_found = 1'b0;
+            read_winner = 0;
+            read_level = 3'd0;
+            for (i = 0; i < READ_ENTRIES; i++) begin
                 if (eligible(i)) begin
                     level = level_of(status_cur[entry_partid[i]], entry_hit(i));
-                    if (!pick_now || level > winner_level || (level == winner_level && beats(i, winner))) begin
-                        pick_now = 1'b1;
-                        winner = i;
-                        winner_level = level;
+                    if (!read_found || level > read_level || (level == read_level && precedes(i, read_winner))) begin
+                        read_found = 1'b1;
+                        read_winner = i;
+                        read_level = level;
                     end
                 end
             end
+            write_found = 1'b0;
+            write_winner = READ_ENTRIES;
+            write_level = 3'd0;
+            for (i = READ_ENTRIES; i < ENTRIES; i++) begin
+                if (eligible(i)) begin
+                    level = level_of(status_cur[entry_partid[i]], entry_hit(i));
+                    if (!write_found || level > write_level || (level == write_level && precedes(i, write_winner))) begin
+                        write_found = 1'b1;
+                        write_winner = i;
+                        write_level = level;
+                    end
+                end
+            end
+
+            // half a step of rank for a behind entry at the side's own top level
+            read_behind = 1'b0;
+            write_behind = 1'b0;
+            for (i = 0; i < ENTRIES; i++) begin
+                if (eligible(i) && entry_behind[i]) begin
+                    level = level_of(status_cur[entry_partid[i]], entry_hit(i));
+                    if (i < READ_ENTRIES && read_found && level == read_level)
+                        read_behind = 1'b1;
+                    if (i >= READ_ENTRIES && write_found && level == write_level)
+                        write_behind = 1'b1;
+                end
+            end
+
+            // rank compare
+            behind_tie = read_found && write_found && !drain_mode && read_level == write_level
+                      && read_behind && write_behind;
+            if (!write_found)
+                take_write = 1'b0;
+            else if (!read_found)
+                take_write = 1'b1;
+            else if (drain_mode)
+                take_write = write_level >= read_level;
+            else if (write_level != read_level)
+                take_write = write_level > read_level;
+            else if (behind_tie)
+                take_write = tie_turn;
+            else
+                take_write = write_behind;
+            pick_now = read_found || write_found;
+            winner = take_write ? write_winner : read_winner;
 
             // slot for the request in S1
             alloc_index = 0;
@@ -705,6 +749,9 @@ module bwr_model #(
                 entry_match_prev[s3_index] <= !period_reset && pick_valid && s3_partid == pick_partid;
             end
             insert_count <= insert_count_next;
+
+            if (behind_tie)
+                tie_turn <= !tie_turn;
 
             if (valid_write >= int'(drain_high))
                 drain_mode <= 1'b1;

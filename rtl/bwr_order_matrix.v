@@ -1,4 +1,4 @@
-// Finish-time and age order of the window entries, one bit per pair
+// Age and finish-time order of one direction, one bit per pair of entries
 module bwr_order_matrix #(
     parameter ENTRIES = 64
 ) (

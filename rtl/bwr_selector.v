@@ -1,7 +1,9 @@
 // Selector: one pick per cycle from the window, registered as the pick register.
-// Reads and writes compete as one set in one order, so the winner's record goes straight
-// into the pick register, and the taken entry and the credit are released at the same edge.
-// Drain mode only flips the read-write ties inside the pair terms.
+// Each direction finds its own winner through its order matrix, and the read/write choice
+// compares the best level present on each side and whether that level holds an entry that
+// vnow has passed, which is known as soon as the masks are. The choice then only steers the
+// final mux into the pick register, and the taken entry and the credit are released at the
+// same edge.
 module bwr_selector #(
     parameter READ_ENTRIES  = 64,
     parameter WRITE_ENTRIES = 32,
@@ -24,6 +26,7 @@ module bwr_selector #(
     input  [READ_ENTRIES-1:0]                    rd_hit,
     input  [4*READ_ENTRIES-1:0]                  rd_cur,
     input  [READ_ENTRIES-1:0]                    rd_match_prev,
+    input  [READ_ENTRIES*(READ_ENTRIES-1)/2-1:0] rd_order,
 
     input  [WRITE_ENTRIES-1:0]                     wr_valid,
     input  [5*WRITE_ENTRIES-1:0]                   wr_bank,
@@ -33,8 +36,7 @@ module bwr_selector #(
     input  [WRITE_ENTRIES-1:0]                     wr_hit,
     input  [4*WRITE_ENTRIES-1:0]                   wr_cur,
     input  [WRITE_ENTRIES-1:0]                     wr_match_prev,
-
-    input  [(READ_ENTRIES+WRITE_ENTRIES)*(READ_ENTRIES+WRITE_ENTRIES-1)/2-1:0] order,
+    input  [WRITE_ENTRIES*(WRITE_ENTRIES-1)/2-1:0] wr_order,
 
     output reg                                   pick_valid,
     output reg                                   pick_write,
@@ -53,60 +55,131 @@ module bwr_selector #(
     output [WRITE_ENTRIES-1:0]                   wr_part_match
 );
 
-    localparam       ENTRIES = READ_ENTRIES + WRITE_ENTRIES;
     localparam [3:0] CREDITS_AT_RESET = ISSUE_CREDITS;
 
     reg        credit_return;
     reg  [3:0] credits;
     wire       issue_ok = (credits != 4'd0) & ~sw_suppress;
 
-    reg  [WRITE_ENTRIES-1:0] drain_copy;
+    wire [READ_ENTRIES-1:0]  rd_winner;
+    wire                     rd_found;
+    wire [5:0]               rd_level_seen;
+    wire [5:0]               rd_behind_seen;
+    wire [5:0]               rd_slot;
+    wire [4:0]               rd_pick_bank;
+    wire [5:0]               rd_pick_partid;
+    wire [25:0]              rd_pick_ft;
+    wire                     rd_pick_behind;
 
-    wire [ENTRIES-1:0] part_match;
-    wire [ENTRIES-1:0] winner;
-    wire               win_write;
-    wire [5:0]         win_slot;
-    wire [4:0]         win_bank;
-    wire [5:0]         win_partid;
-    wire [25:0]        win_ft;
-    wire               win_behind;
+    wire [WRITE_ENTRIES-1:0] wr_winner;
+    wire                     wr_found;
+    wire [5:0]               wr_level_seen;
+    wire [5:0]               wr_behind_seen;
+    wire [5:0]               wr_slot;
+    wire [4:0]               wr_pick_bank;
+    wire [5:0]               wr_pick_partid;
+    wire [25:0]              wr_pick_ft;
+    wire                     wr_pick_behind;
 
-    // Pick over both directions
-    bwr_pick #(
-        .READ_ENTRIES  (READ_ENTRIES),
-        .WRITE_ENTRIES (WRITE_ENTRIES)
-    ) u_pick (
+    // Per-direction picks
+    bwr_select_direction #(
+        .ENTRIES (READ_ENTRIES)
+    ) u_rd_select (
         .issue_ok    (issue_ok),
-        .drain_mode  (drain_copy),
         .pick_valid  (pick_valid),
         .pick_bank   (pick_bank),
         .pick_partid (pick_partid),
-        .valid       ({wr_valid, rd_valid}),
-        .bank        ({wr_bank, rd_bank}),
-        .partid      ({wr_partid, rd_partid}),
-        .ft          ({wr_ft, rd_ft}),
-        .behind      ({wr_behind, rd_behind}),
-        .hit         ({wr_hit, rd_hit}),
-        .cur         ({wr_cur, rd_cur}),
-        .match_prev  ({wr_match_prev, rd_match_prev}),
-        .order       (order),
-        .part_match  (part_match),
-        .winner      (winner),
-        .win_write   (win_write),
-        .win_slot    (win_slot),
-        .win_bank    (win_bank),
-        .win_partid  (win_partid),
-        .win_ft      (win_ft),
-        .win_behind  (win_behind)
+        .valid       (rd_valid),
+        .bank        (rd_bank),
+        .partid      (rd_partid),
+        .ft          (rd_ft),
+        .behind      (rd_behind),
+        .hit         (rd_hit),
+        .cur         (rd_cur),
+        .match_prev  (rd_match_prev),
+        .order       (rd_order),
+        .part_match  (rd_part_match),
+        .winner      (rd_winner),
+        .found       (rd_found),
+        .level_seen  (rd_level_seen),
+        .behind_seen (rd_behind_seen),
+        .win_slot    (rd_slot),
+        .win_bank    (rd_pick_bank),
+        .win_partid  (rd_pick_partid),
+        .win_ft      (rd_pick_ft),
+        .win_behind  (rd_pick_behind)
     );
 
-    // Taken entry
-    assign rd_taken = winner[READ_ENTRIES-1:0];
-    assign wr_taken = winner[ENTRIES-1:READ_ENTRIES];
-    assign rd_part_match = part_match[READ_ENTRIES-1:0];
-    assign wr_part_match = part_match[ENTRIES-1:READ_ENTRIES];
-    assign take_read = |rd_taken;
-    assign take_write = |wr_taken;
+    bwr_select_direction #(
+        .ENTRIES (WRITE_ENTRIES)
+    ) u_wr_select (
+        .issue_ok    (issue_ok),
+        .pick_valid  (pick_valid),
+        .pick_bank   (pick_bank),
+        .pick_partid (pick_partid),
+        .valid       (wr_valid),
+        .bank        (wr_bank),
+        .partid      (wr_partid),
+        .ft          (wr_ft),
+        .behind      (wr_behind),
+        .hit         (wr_hit),
+        .cur         (wr_cur),
+        .match_prev  (wr_match_prev),
+        .order       (wr_order),
+        .part_match  (wr_part_match),
+        .winner      (wr_winner),
+        .found       (wr_found),
+        .level_seen  (wr_level_seen),
+        .behind_seen (wr_behind_seen),
+        .win_slot    (wr_slot),
+        .win_bank    (wr_pick_bank),
+        .win_partid  (wr_pick_partid),
+        .win_ft      (wr_pick_ft),
+        .win_behind  (wr_pick_behind)
+    );
+
+    // Read/write choice
+    // Each side's rank is a thermometer over twelve steps, two for each level:
+    // the level itself, and above it the same level holding an eligible entry
+    // that vnow has passed. Drain mode compares levels alone.
+    reg         tie_to_write;
+    wire [6:0]  rd_seen_above = {1'b0, rd_level_seen};
+    wire [6:0]  wr_seen_above = {1'b0, wr_level_seen};
+    wire [11:0] rd_rank;
+    wire [11:0] wr_rank;
+
+    genvar level;
+    generate
+        for (level = 0; level < 6; level = level + 1) begin : rank
+            assign rd_rank[2*level] = rd_level_seen[level];
+            assign rd_rank[2*level + 1] = rd_seen_above[level + 1] | rd_behind_seen[level];
+            assign wr_rank[2*level] = wr_level_seen[level];
+            assign wr_rank[2*level + 1] = wr_seen_above[level + 1] | wr_behind_seen[level];
+        end
+    endgenerate
+
+    wire read_above = |(rd_level_seen[5:1] & ~wr_level_seen[5:1]);
+    wire read_rank_above = |(rd_rank & ~wr_rank);
+    wire write_rank_above = |(wr_rank & ~rd_rank);
+    wire read_top_behind = |(rd_rank[11:1] & ~{1'b0, rd_rank[11:2]} & 11'b101_0101_0101);
+
+    // Equal ranks on a behind step alternate between the directions, so that
+    // partitions stamped at vnow on one side cannot hold off the other side.
+    wire behind_tie = ~drain_mode & ~read_rank_above & ~write_rank_above & read_top_behind;
+    wire read_yields = drain_mode ? ~read_above : (write_rank_above | (behind_tie & tie_to_write));
+    wire choose_read = rd_level_seen[0] & ~(wr_level_seen[0] & read_yields);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            tie_to_write <= 1'b0;
+        else if (behind_tie & rd_level_seen[0] & wr_level_seen[0])
+            tie_to_write <= ~tie_to_write;
+    end
+
+    assign take_read = choose_read & rd_found;
+    assign take_write = ~choose_read & wr_found;
+    assign rd_taken = rd_winner & {READ_ENTRIES{choose_read}};
+    assign wr_taken = wr_winner & {WRITE_ENTRIES{~choose_read}};
 
     wire take = take_read | take_write;
 
@@ -122,12 +195,12 @@ module bwr_selector #(
             pick_behind <= 1'b0;
         end else begin
             pick_valid <= take;
-            pick_write <= win_write;
-            pick_slot <= win_slot;
-            pick_bank <= win_bank;
-            pick_partid <= win_partid;
-            pick_ft <= win_ft;
-            pick_behind <= win_behind;
+            pick_write <= take_write;
+            pick_slot <= choose_read ? rd_slot : wr_slot;
+            pick_bank <= choose_read ? rd_pick_bank : wr_pick_bank;
+            pick_partid <= choose_read ? rd_pick_partid : wr_pick_partid;
+            pick_ft <= choose_read ? rd_pick_ft : wr_pick_ft;
+            pick_behind <= choose_read ? rd_pick_behind : wr_pick_behind;
         end
     end
 
@@ -148,29 +221,11 @@ module bwr_selector #(
     end
 
     // Write-drain mode
-    wire drain_set = (write_entries >= drain_high);
-    wire drain_hold = (write_entries > drain_low);
-
     always @(posedge clk) begin
         if (!rst_n)
             drain_mode <= 1'b0;
         else
-            drain_mode <= drain_set | (drain_mode & drain_hold);
+            drain_mode <= (write_entries >= drain_high) | (drain_mode & (write_entries > drain_low));
     end
-
-    // Drain-mode copies, one per write entry
-    // Each copy holds on its own output, so synthesis keeps them apart and
-    // the placer can put each one beside the pairs of its write entry.
-    genvar copy;
-    generate
-        for (copy = 0; copy < WRITE_ENTRIES; copy = copy + 1) begin : g_drain
-            always @(posedge clk) begin
-                if (!rst_n)
-                    drain_copy[copy] <= 1'b0;
-                else
-                    drain_copy[copy] <= drain_set | (drain_copy[copy] & drain_hold);
-            end
-        end
-    endgenerate
 
 endmodule

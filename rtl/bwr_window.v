@@ -1,4 +1,4 @@
-// Scheduling window: the read and write entries in flops and one order matrix over all of them.
+// Scheduling window: the read and write entries in flops and one order matrix per direction.
 // Ingress writes one entry per cycle from S3, and every entry then follows the open-row
 // broadcasts (B1), the partition status broadcasts and the period boundary on its own.
 // The selector reads the entries as registered, and an entry's valid clears at the edge
@@ -53,6 +53,7 @@ module bwr_window #(
     output [READ_ENTRIES-1:0]                    rd_hit,
     output [4*READ_ENTRIES-1:0]                  rd_cur,
     output [READ_ENTRIES-1:0]                    rd_match_prev,
+    output [READ_ENTRIES*(READ_ENTRIES-1)/2-1:0] rd_order,
 
     output [WRITE_ENTRIES-1:0]                     wr_valid,
     output [5*WRITE_ENTRIES-1:0]                   wr_bank,
@@ -62,8 +63,7 @@ module bwr_window #(
     output [WRITE_ENTRIES-1:0]                     wr_hit,
     output [4*WRITE_ENTRIES-1:0]                   wr_cur,
     output [WRITE_ENTRIES-1:0]                     wr_match_prev,
-
-    output [(READ_ENTRIES+WRITE_ENTRIES)*(READ_ENTRIES+WRITE_ENTRIES-1)/2-1:0] order,
+    output [WRITE_ENTRIES*(WRITE_ENTRIES-1)/2-1:0] wr_order,
 
     output reg [6:0]                             read_entries,
     output reg [6:0]                             write_entries,
@@ -195,16 +195,23 @@ module bwr_window #(
         end
     endgenerate
 
-    // Order over both directions
-    // Reads take the low indices and writes the high ones, which is the
-    // layout that the selector expects.
+    // Order per direction
     bwr_order_matrix #(
-        .ENTRIES (READ_ENTRIES + WRITE_ENTRIES)
-    ) u_order (
+        .ENTRIES (READ_ENTRIES)
+    ) u_rd_order (
         .clk          (clk),
-        .insert       ({wr_insert, rd_insert}),
-        .precedes_new ({wr_precedes_new, rd_precedes_new}),
-        .order        (order)
+        .insert       (rd_insert),
+        .precedes_new (rd_precedes_new),
+        .order        (rd_order)
+    );
+
+    bwr_order_matrix #(
+        .ENTRIES (WRITE_ENTRIES)
+    ) u_wr_order (
+        .clk          (clk),
+        .insert       (wr_insert),
+        .precedes_new (wr_precedes_new),
+        .order        (wr_order)
     );
 
     // Entry counts

@@ -50,7 +50,8 @@ module papayo_bwr (
     localparam READ_ENTRIES  = 64;
     localparam WRITE_ENTRIES = 32;
     localparam ISSUE_CREDITS = 8;
-    localparam ENTRY_PAIRS   = (READ_ENTRIES + WRITE_ENTRIES) * (READ_ENTRIES + WRITE_ENTRIES - 1) / 2;
+    localparam READ_PAIRS    = READ_ENTRIES * (READ_ENTRIES - 1) / 2;
+    localparam WRITE_PAIRS   = WRITE_ENTRIES * (WRITE_ENTRIES - 1) / 2;
 
     assign scan_out = 17'd0;
 
@@ -184,6 +185,7 @@ module papayo_bwr (
     wire [READ_ENTRIES-1:0]     rd_hit;
     wire [4*READ_ENTRIES-1:0]   rd_cur;
     wire [READ_ENTRIES-1:0]     rd_match_prev;
+    wire [READ_PAIRS-1:0]       rd_order;
     wire [WRITE_ENTRIES-1:0]    wr_valid;
     wire [5*WRITE_ENTRIES-1:0]  wr_bank;
     wire [6*WRITE_ENTRIES-1:0]  wr_partid;
@@ -192,7 +194,7 @@ module papayo_bwr (
     wire [WRITE_ENTRIES-1:0]    wr_hit;
     wire [4*WRITE_ENTRIES-1:0]  wr_cur;
     wire [WRITE_ENTRIES-1:0]    wr_match_prev;
-    wire [ENTRY_PAIRS-1:0]      order;
+    wire [WRITE_PAIRS-1:0]      wr_order;
 
     // selector to window
     wire                        take_read;
@@ -322,6 +324,7 @@ module papayo_bwr (
         .rd_hit                 (rd_hit),
         .rd_cur                 (rd_cur),
         .rd_match_prev          (rd_match_prev),
+        .rd_order               (rd_order),
         .wr_valid               (wr_valid),
         .wr_bank                (wr_bank),
         .wr_partid              (wr_partid),
@@ -330,7 +333,7 @@ module papayo_bwr (
         .wr_hit                 (wr_hit),
         .wr_cur                 (wr_cur),
         .wr_match_prev          (wr_match_prev),
-        .order                  (order),
+        .wr_order               (wr_order),
         .read_entries           (read_entries),
         .write_entries          (write_entries),
         .window_busy            (window_busy)
@@ -357,6 +360,7 @@ module papayo_bwr (
         .rd_hit                 (rd_hit),
         .rd_cur                 (rd_cur),
         .rd_match_prev          (rd_match_prev),
+        .rd_order               (rd_order),
         .wr_valid               (wr_valid),
         .wr_bank                (wr_bank),
         .wr_partid              (wr_partid),
@@ -365,7 +369,7 @@ module papayo_bwr (
         .wr_hit                 (wr_hit),
         .wr_cur                 (wr_cur),
         .wr_match_prev          (wr_match_prev),
-        .order                  (order),
+        .wr_order               (wr_order),
         .pick_valid             (pick_valid),
         .pick_write             (pick_write),
         .pick_slot              (pick_slot),

@@ -314,6 +314,7 @@ module papayo_bwr_tb;
 
   bit       issue_log_on;
   issue_t   issue_log [$];
+  bit       behind_turn;    // turn of the behind ties, 1 when the write takes the next
 
   // accounting as the bench sees it
   int          period_log2;
@@ -438,6 +439,7 @@ module papayo_bwr_tb;
     period_index = -1;
     drain_shadow = 32'h0000_0818;
     last_issue_cycle = -10;
+    behind_turn = 1'b0;
   endfunction
 
   // Every case starts from these values, the first at time 0 and each later one after both resets. The
@@ -2242,96 +2244,251 @@ module papayo_bwr_tb;
     quiesce(400);
   endtask
 
+  // Returns credits one at a time as they come back until the issue log holds count issues.
+  task automatic release_for(input int count, input int timeout);
+    int owed;
+    int waited;
+    owed = count - issue_log.size();
+    waited = 0;
+    while (issue_log.size() < count) begin
+      if (owed > 0 && credits_held > 0) begin
+        release_credits(1);
+        owed--;
+      end
+      @(posedge ctrl_clk);
+      waited++;
+      if (waited > timeout)
+        fail($sformatf("%0d of %0d requests issued within %0d cycles of their credits", issue_log.size(), count, timeout));
+    end
+  endtask
+
+  function automatic string direction_name(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic string direction_pattern();
+    string pattern;
+    pattern = "";
+    foreach (issue_log[i])
+      pattern = {pattern, issue_log[i].request.write ? "W" : "R"};
+    return pattern;
+  endfunction
+
+  // vnow takes a pick one edge after P1 is loaded, and the behind flag follows one edge later. So once the
+  // read that moves vnow past a waiting write is picked, two more reads can be picked before the write is
+  // behind, and the write then outranks a read side that is not.
+  localparam int PASSED_WRITE_BOUND = 1 + 2;
+
   task automatic run_vt_order();
-    int          write_tag;
-    int          accepted;
-    int          waited;
-    int          picks_before;
-    int          later_reads;
-    int          write_issue;
+    int          tag;
+    int          at;
     int          first_tag;
     int          second_tag;
     int          winner_tag;
+    int          write_tag;
+    int          write_ft;
+    int          early_reads;
+    int          expected_early;
+    int          passing_reads;
+    int          last_read_ft;
+    int          read_ft [TAGS];
+    bit          write_seen;
+    bit          in_order;
+    bit          ok;
     logic [31:0] status;
 
     start_up();
     reg_expect(DRAIN_CTL, 32'h0000_0818);
-    write_stride(1, 32'h0);
-    write_stride(5, 32'd999);
 
-    // Reads of partitions 2 and 3 on banks 0 to 15 keep the read queue stocked. Caps of 24 leave read
-    // slots free, and credits come back late enough that issue falls behind accept.
-    write_cap(2, 32'd24);
-    write_cap(3, 32'd24);
-    mesh_banks = 32'h0000_FFFF;
-    credit_delay_min = 4;
-    credit_delay_max = 8;
-    traffic(64'hC, 100, 0);
-    ctrl_cycles(600);
-    directed(outstanding_part[2] >= 12 && outstanding_part[3] >= 12,
-             $sformatf("vt_order: partitions 2 and 3 hold %0d and %0d reads before the write", outstanding_part[2],
-                       outstanding_part[3]));
-
-    // One write of partition 1 on bank 31, stamped vnow + 1. Every read accepted after it is stamped at
-    // least vnow + 256, and the write is never masked, so no later read may issue before it.
+    // Behind ties. Reads of partitions 8 to 15 and writes of partitions 16 to 23 at stride 1 are all
+    // stamped vnow + 1. The oldest read goes first, and once vnow has reached its finish time every other
+    // entry is behind at level 2. No tie has been decided since the reset, so the read takes the first.
+    for (int p = 8; p < 24; p++)
+      write_stride(p, 32'h0);
+    spend_credits();
+    for (int i = 0; i < 16; i++)
+      schedule_request(cycle + 2 + i, 8 + i, i, row_of(5'(i), 0), i >= 8);
+    for (int i = 0; i < 16; i++)
+      wait_accepted(tag, at, 100);
+    ctrl_cycles(8);
     issue_log.delete();
     issue_log_on = 1'b1;
-    schedule_request(cycle + 1, 1, 31, row_of(31, 0), 1'b1);
-    wait_accepted(write_tag, accepted, 200);
-    waited = 0;
-    while (tag_issue_cycle[write_tag] < 0 && waited < 3000) begin
-      @(posedge ctrl_clk);
-      waited++;
-    end
+    release_for(1, 100);
+    ctrl_cycles(6);
+    release_for(16, 400);
     issue_log_on = 1'b0;
-    write_issue = tag_issue_cycle[write_tag];
+    directed(!issue_log[0].request.write && issue_log[0].request.partid == 6'd8,
+             $sformatf("vt_order: with nothing behind, the oldest read of eight reads and eight writes at one finish time issues first (partition %0d)",
+                       issue_log[0].request.partid));
+    ok = 1'b1;
+    for (int i = 1; i < 15; i++)
+      ok &= issue_log[i].request.write == (i % 2 == 0);
+    ok &= issue_log[15].request.write;
+    directed(ok, $sformatf("vt_order: behind reads and writes take turns, the read first after a reset (order %s, expected RRWRWRWRWRWRWRWW)",
+                           direction_pattern()));
+    quiesce(400);
 
-    // Picks that may precede the write once it is eligible (cycle accept + 4) are reads that were behind
-    // or no later than it at its insert. Picks alternate between partitions 2 and 3, so at most about five
-    // come first.
-    picks_before = 0;
-    later_reads = 0;
-    foreach (issue_log[i]) begin
-      if (write_issue >= 0 && issue_log[i].at >= write_issue)
-        break;
-      if (issue_log[i].at >= accepted + EMPTY_LATENCY)
-        picks_before++;
-      if (issue_log[i].accepted > accepted)
-        later_reads++;
+    // DR-12. Partitions 2 (stride 200) and 3 (stride 201) queue ten reads each, at vnow + 200k and
+    // vnow + 201k, and then partition 1 queues one write. All sit at level 2 on closed banks.
+    write_stride(2, 32'd199);
+    write_stride(3, 32'd200);
+    for (int round = 0; round < 2; round++) begin
+      write_ft = (round == 0) ? 100 : 450;
+      write_stride(1, 32'(write_ft - 1));
+      spend_credits();
+      for (int i = 0; i < 10; i++) begin
+        schedule_request(cycle + 2 + 2 * i, 2, i, row_of(5'(i), 0), 1'b0);
+        schedule_request(cycle + 3 + 2 * i, 3, 10 + i, row_of(5'(10 + i), 0), 1'b0);
+      end
+      schedule_request(cycle + 22, 1, 31, row_of(31, 0), 1'b1);
+      expected_early = 0;
+      for (int i = 0; i < 20; i++) begin
+        wait_accepted(tag, at, 100);
+        read_ft[tag] = (i % 2 == 0) ? 200 * (i / 2 + 1) : 201 * (i / 2 + 1);
+        expected_early += read_ft[tag] < write_ft;
+      end
+      wait_accepted(write_tag, at, 100);
+      ctrl_cycles(8);
+      issue_log.delete();
+      issue_log_on = 1'b1;
+      release_for(21, 400);
+      issue_log_on = 1'b0;
+
+      early_reads = 0;
+      passing_reads = 0;
+      write_seen = 1'b0;
+      in_order = 1'b1;
+      last_read_ft = 0;
+      foreach (issue_log[i]) begin
+        tag = int'(issue_log[i].request.tag);
+        if (tag == write_tag) begin
+          write_seen = 1'b1;
+        end else begin
+          in_order &= read_ft[tag] > last_read_ft;
+          last_read_ft = read_ft[tag];
+          if (!write_seen && read_ft[tag] < write_ft)
+            early_reads++;
+          if (!write_seen && read_ft[tag] >= write_ft)
+            passing_reads++;
+        end
+      end
+      directed(in_order, $sformatf("vt_order: DR-12 reads issue in finish-time order around the write (order %s)", direction_pattern()));
+      directed(early_reads == expected_early,
+               $sformatf("vt_order: DR-12 write at vnow + %0d follows the %0d reads with earlier finish times (%0d did)",
+                         write_ft, expected_early, early_reads));
+      directed(passing_reads <= PASSED_WRITE_BOUND,
+               $sformatf("vt_order: DR-12 write at vnow + %0d issues after %0d reads from the one that moved vnow past it, at most %0d",
+                         write_ft, passing_reads, PASSED_WRITE_BOUND));
+      quiesce(400);
     end
-    directed(write_issue >= 0,
-             $sformatf("vt_order: write of partition 1 (tag %0d, accepted in cycle %0d) issued within 3000 cycles of same-level reads (%s)",
-                       write_tag, accepted, (write_issue >= 0) ? $sformatf("issued in cycle %0d", write_issue) : "still queued"));
-    directed(later_reads == 0,
-             $sformatf("vt_order: no read accepted after the write issued before it (%0d did)", later_reads));
-    directed(picks_before <= 8,
-             $sformatf("vt_order: %0d reads issued ahead of the write from its first eligible cycle, at most 8 allowed",
-                       picks_before));
-    mesh_random = 1'b0;
-    credit_delay_min = 0;
-    credit_delay_max = 2;
-    quiesce(4000);
-    ctrl_cycles(16);
 
-    // older read (vnow + 1000) against a younger write (vnow + 1), outside drain mode
+    // read first at equal rank: an older read at vnow + 1000 and a younger write at vnow + 1, neither behind
+    write_stride(1, 32'h0);
+    write_stride(5, 32'd999);
     rank_pair(5, 1'b0, 1, 1'b1, first_tag, second_tag, winner_tag, status);
     directed(!status[16] && status[14:8] == 1 && status[6:0] == 1,
              $sformatf("vt_order: one read and one write queued outside drain mode (STATUS %h)", status));
-    directed(winner_tag == second_tag,
-             "vt_order: outside drain mode a write issues before an older read of the same level with a later finish time");
+    directed(winner_tag == first_tag,
+             "vt_order: with neither behind, a read issues before a write of its level with an earlier finish time");
 
-    // older write (vnow + 1000) against a younger read (vnow + 1): the order alone decides
+    // an older write at vnow + 1000 and a younger read at vnow + 1
     rank_pair(5, 1'b1, 1, 1'b0, first_tag, second_tag, winner_tag, status);
     directed(winner_tag == second_tag,
-             "vt_order: outside drain mode a read issues before an older write of the same level with a later finish time");
+             "vt_order: with neither behind, a read issues before an older write of its level with a later finish time");
+
+    // A behind write against a read that is not. Read B (partition 5, vnow + 300) is the oldest, read A
+    // (partition 4, vnow + 100) precedes it, and the write (partition 1, vnow + 50) waits for A. After A
+    // the write is behind and B is not.
+    write_stride(1, 32'd49);
+    write_stride(4, 32'd99);
+    write_stride(5, 32'd299);
+    for (int variant = 0; variant < 2; variant++) begin
+      spend_credits();
+      schedule_request(cycle + 2, 5, 1, row_of(1, 0), 1'b0);
+      schedule_request(cycle + 3, 4, 0, row_of(0, 0), 1'b0);
+      schedule_request(cycle + 4, 1, 31, row_of(31, 0), 1'b1);
+      wait_accepted(second_tag, at, 100);
+      wait_accepted(first_tag, at, 100);
+      wait_accepted(write_tag, at, 100);
+      ctrl_cycles(8);
+      issue_log.delete();
+      issue_log_on = 1'b1;
+      release_for(1, 100);
+      // In the second variant B turns into a row hit, so it sits a level above the behind write.
+      if (variant == 1)
+        schedule_broadcast(cycle + 1, OP_ACTIVATE, 1, row_of(1, 0));
+      ctrl_cycles(12);
+      release_for(2, 100);
+      issue_log_on = 1'b0;
+      if (variant == 0) begin
+        directed(int'(issue_log[0].request.tag) == first_tag,
+                 "vt_order: with neither behind, a read at vnow + 100 issues before a write at vnow + 50");
+        directed(int'(issue_log[1].request.tag) == write_tag,
+                 "vt_order: a behind write issues before an older read of its level that is not behind");
+      end else begin
+        directed(int'(issue_log[1].request.tag) == second_tag,
+                 "vt_order: a row-hit read issues before a behind write one level below");
+      end
+      quiesce(400);
+      if (variant == 1) begin
+        schedule_broadcast(cycle + 1, OP_PRECHARGE, 1, '0);
+        ctrl_cycles(8);
+      end
+    end
 
     // drain mode from one write (DRAIN_HIGH 1, DRAIN_LOW 0): the write wins against the order
     write_drain(32'h0000_0001);
+    write_stride(1, 32'h0);
+    write_stride(5, 32'd999);
     rank_pair(1, 1'b0, 5, 1'b1, first_tag, second_tag, winner_tag, status);
     directed(status[16] && status[14:8] == 1,
              $sformatf("vt_order: one write queued sets drain mode with DRAIN_HIGH 1 (STATUS %h)", status));
     directed(winner_tag == second_tag,
-             "vt_order: in drain mode a write issues before an older read of the same level with an earlier finish time");
+             "vt_order: in drain mode a write issues before an older read of its level with an earlier finish time");
+
+    // Drain mode against a behind read. Reads of partitions 4 and 5 at vnow + 100 wait, the first issues,
+    // and then a write of partition 1 is stamped 300 past the new vnow.
+    write_stride(1, 32'd299);
+    write_stride(4, 32'd99);
+    write_stride(5, 32'd99);
+    spend_credits();
+    schedule_request(cycle + 2, 4, 0, row_of(0, 0), 1'b0);
+    schedule_request(cycle + 3, 5, 1, row_of(1, 0), 1'b0);
+    wait_accepted(first_tag, at, 100);
+    wait_accepted(second_tag, at, 100);
+    ctrl_cycles(8);
+    issue_log.delete();
+    issue_log_on = 1'b1;
+    release_for(1, 100);
+    schedule_request(cycle + 1, 1, 31, row_of(31, 0), 1'b1);
+    wait_accepted(write_tag, at, 100);
+    ctrl_cycles(8);
+    reg_read(STATUS, status);
+    release_for(2, 100);
+    issue_log_on = 1'b0;
+    directed(status[16] && int'(issue_log[0].request.tag) == first_tag,
+             $sformatf("vt_order: the first read issues alone and the write sets drain mode (STATUS %h)", status));
+    directed(int'(issue_log[1].request.tag) == write_tag,
+             "vt_order: in drain mode a write issues before a behind read of its level");
+    quiesce(400);
+
+    // drain mode against a row-hit read a level above the write
+    spend_credits();
+    schedule_broadcast(cycle + 1, OP_ACTIVATE, 2, row_of(2, 0));
+    schedule_request(cycle + 2, 1, 31, row_of(31, 0), 1'b1);
+    schedule_request(cycle + 3, 4, 2, row_of(2, 0), 1'b0);
+    wait_accepted(write_tag, at, 100);
+    wait_accepted(first_tag, at, 100);
+    ctrl_cycles(8);
+    issue_log.delete();
+    issue_log_on = 1'b1;
+    release_for(1, 100);
+    issue_log_on = 1'b0;
+    directed(int'(issue_log[0].request.tag) == first_tag,
+             "vt_order: in drain mode a row-hit read issues before an older write one level below");
+    quiesce(400);
+    schedule_broadcast(cycle + 1, OP_PRECHARGE, 2, '0);
+    ctrl_cycles(8);
     write_drain(32'h0000_0818);
 
     end_directed("vt_order");
@@ -2644,10 +2801,10 @@ module papayo_bwr_tb;
   // Full-window order
   // Partition p runs at stride p + 1, so one request from each of n idle partitions ranks by partition
   // number, and we set the rank of every slot by the partition that we send into it. A round fills n slots
-  // with the credits held and then drains them one pick per cycle. Consecutive ranks sit on different
-  // banks, so no mask falls between them and each pick has the next rank as its runner-up. Over the rounds
-  // of a slot set the ranks follow paths that hold every ordered pair of the set as neighbours, so each
-  // pair meets as first and second of one pick. The n zigzag paths of n points do this once per pair.
+  // with the credits held and then drains them. In a round of one direction consecutive ranks sit on
+  // different banks, so no mask falls between them and each pick has the next rank as its runner-up. Over
+  // the rounds of a slot set the ranks follow paths that hold every ordered pair of the set as neighbours,
+  // so each pair meets as first and second of one pick. The n zigzag paths of n points do this once per pair.
   function automatic int zigzag(input int n, input int path, input int position);
     int start;
     int step;
@@ -2663,43 +2820,169 @@ module papayo_bwr_tb;
     return (vertex + n) % n;
   endfunction
 
-  // The first slot set only needs the pairs between reads 0 to 31 and reads 32 to 63, since the other two
-  // sets hold the rest. Path s alternates read (s + k) mod 32 with read 32 + (2s + k) mod 32, and two more
-  // paths add the 32 pairs that those leave out, from read 32 + (2s - 1) mod 32 to read s.
-  function automatic int cross_vertex(input int path, input int position);
-    int half;
-    int index;
-    index = position / 2;
-    if (path < 32)
-      return (position % 2 == 0) ? (path + index) % 32 : 32 + (2 * path + index) % 32;
-    half = path - 32;
-    if (position < 32)
-      return (position % 2 == 0) ? 32 + (2 * (16 * half + index) + 31) % 32 : 16 * half + index;
-    index = (position - 32) / 2;
-    return (position % 2 == 0) ? 16 * (1 - half) + index : 32 + 2 * index;
-  endfunction
+  // Slot sets: every read; every write; reads 0 to 31 with every write, whose rounds are followed pick by
+  // pick against the rank rule. Window slots are numbered with the writes from 64.
+  localparam int READ_SET = 0;
+  localparam int WRITE_SET = 1;
+  localparam int MIXED_SET = 2;
 
-  // Slot sets: every read; reads 0 to 31 with every write; reads 32 to 63 with writes 0 to 29, over parked
-  // entries in reads 0 to 31. Window slots are numbered with the writes from 64. Writes 30 and 31 never
-  // meet reads 32 to 63 here, because a full read queue and 32 writes cannot be accepted together.
   function automatic int order_slot(input int set, input int vertex);
     case (set)
-      0: return vertex;
-      1: return (vertex < 32) ? vertex : 32 + vertex;
-      default: return 32 + vertex;
+      READ_SET:  return vertex;
+      WRITE_SET: return 64 + vertex;
+      default:   return (vertex < 32) ? vertex : 32 + vertex;
     endcase
   endfunction
 
-  // A path of -1 gives slot k of the set rank k.
-  function automatic int order_vertex(input int set, input int n, input int path, input int position);
-    if (path < 0)
-      return position;
-    if (set == 0)
-      return cross_vertex(path, position);
-    return zigzag(n, path, position);
+  // Rounds hit every open row, miss them all, or mix the two levels.
+  localparam int HIT_NONE = 0;
+  localparam int HIT_ALL = 1;
+  localparam int HIT_MIXED = 2;
+
+  // one round's entries, in the order they were accepted
+  int round_size;
+  int round_tag [96];
+  bit round_write [96];
+  int round_bank [96];
+  int round_partid [96];
+  int round_ft [96];
+  int round_level [96];
+
+  // what the rank checks met, per slot set
+  int rank_picks;
+  int rank_ties;
+  int rank_behind_writes;
+  int rank_drain_writes;
+
+  // Follows a drained round pick by pick with the rank rule and reports each pick that differs. Pick
+  // cycles are issue cycles less three. An entry is behind from the third cycle after the pick of an equal
+  // or later finish time (vnow one edge after P1, the flag one edge after vnow). Drain mode is the register
+  // over the count of valid writes, and the turn flips at every tie that the rule decides.
+  function automatic int check_rank_order(input int drain_high, input int drain_low, output string report);
+    int picked [96];
+    int pick_cycle [$];
+    int pick_entry [$];
+    int errors;
+    int t;
+    int k;
+    int writes_valid;
+    int write_drop;
+    int now;
+    int vnow_seen;
+    int best [2];
+    int best_level [2];
+    bit side_behind [2];
+    bit eligible [96];
+    bit behind [96];
+    bit drain;
+    bit tie;
+    bit take_write;
+    int expected;
+    int side;
+
+    report = "";
+    errors = 0;
+    writes_valid = 0;
+    for (int e = 0; e < round_size; e++) begin
+      picked[e] = 0;
+      writes_valid += round_write[e];
+    end
+    drain = writes_valid >= drain_high;
+    write_drop = 0;
+    now = issue_log[0].at - 3;
+
+    foreach (issue_log[j]) begin
+      t = issue_log[j].at - 3;
+      k = -1;
+      for (int e = 0; e < round_size; e++)
+        if (round_tag[e] == int'(issue_log[j].request.tag))
+          k = e;
+      if (k < 0 || picked[k]) begin
+        errors++;
+        report = $sformatf("pick %0d is tag %0d, not a waiting entry of the round", j, issue_log[j].request.tag);
+        return errors;
+      end
+
+      // drain register up to this cycle
+      while (now < t) begin
+        if (writes_valid >= drain_high)
+          drain = 1'b1;
+        else if (writes_valid <= drain_low)
+          drain = 1'b0;
+        writes_valid -= write_drop;
+        write_drop = 0;
+        now++;
+      end
+
+      // vnow as the behind flags see it in cycle t
+      vnow_seen = 0;
+      foreach (pick_cycle[i])
+        if (pick_cycle[i] <= t - 3 && round_ft[pick_entry[i]] > vnow_seen)
+          vnow_seen = round_ft[pick_entry[i]];
+
+      // winners of both directions
+      for (side = 0; side < 2; side++) begin
+        best[side] = -1;
+        best_level[side] = -1;
+        side_behind[side] = 1'b0;
+      end
+      for (int e = 0; e < round_size; e++) begin
+        eligible[e] = !picked[e];
+        if (pick_cycle.size() > 0 && pick_cycle[pick_cycle.size() - 1] == t - 1)
+          eligible[e] &= round_bank[e] != round_bank[pick_entry[pick_entry.size() - 1]]
+                      && round_partid[e] != round_partid[pick_entry[pick_entry.size() - 1]];
+        behind[e] = round_ft[e] <= vnow_seen;
+        side = round_write[e];
+        if (eligible[e] && (best[side] < 0 || round_level[e] > best_level[side]
+                            || (round_level[e] == best_level[side] && round_ft[e] < round_ft[best[side]]))) begin
+          best[side] = e;
+          best_level[side] = round_level[e];
+        end
+      end
+      for (int e = 0; e < round_size; e++)
+        if (eligible[e] && behind[e] && round_level[e] == best_level[round_write[e]])
+          side_behind[round_write[e]] = 1'b1;
+
+      // rank compare
+      tie = best[0] >= 0 && best[1] >= 0 && !drain && best_level[0] == best_level[1]
+         && side_behind[0] && side_behind[1];
+      if (best[1] < 0)
+        take_write = 1'b0;
+      else if (best[0] < 0)
+        take_write = 1'b1;
+      else if (drain)
+        take_write = best_level[1] >= best_level[0];
+      else if (best_level[1] != best_level[0])
+        take_write = best_level[1] > best_level[0];
+      else if (tie)
+        take_write = behind_turn;
+      else
+        take_write = side_behind[1];
+      expected = best[take_write];
+
+      rank_picks++;
+      rank_ties += tie;
+      rank_behind_writes += take_write && best[0] >= 0 && !drain && best_level[1] == best_level[0] && !tie;
+      rank_drain_writes += take_write && best[0] >= 0 && drain;
+      if (tie)
+        behind_turn = !behind_turn;
+      if (expected != k && report == "") begin
+        report = $sformatf("pick %0d in cycle %0d is the %s of partition %0d, expected the %s of partition %0d (read level %0d behind %0d, write level %0d behind %0d, drain %0d, turn %0d)",
+                           j, t, direction_name(round_write[k]), round_partid[k],
+                           direction_name(expected >= 0 && round_write[expected]), (expected < 0) ? -1 : round_partid[expected],
+                           best_level[0], side_behind[0], best_level[1], side_behind[1], drain, tie ? !behind_turn : behind_turn);
+      end
+      errors += expected != k;
+
+      picked[k] = 1;
+      pick_cycle.push_back(t);
+      pick_entry.push_back(k);
+      write_drop = round_write[k];
+    end
+    return errors;
   endfunction
 
-  task automatic order_round(input int set, input int n, input int path, input bit hit, output bit in_order);
+  task automatic order_round(input int set, input int n, input int path, input int hits, output bit in_order);
     int rank_of [96];
     int ranks [$];
     int tags [64];
@@ -2709,27 +2992,35 @@ module papayo_bwr_tb;
     int released;
     int waited;
     bit write;
+    bit hit;
 
     for (int s = 0; s < 96; s++)
       rank_of[s] = -1;
     for (int r = 0; r < n; r++)
-      rank_of[order_slot(set, order_vertex(set, n, path, r))] = r;
+      rank_of[order_slot(set, (path < 0) ? r : zigzag(n, path, r))] = r;
 
-    // Slots are taken lowest first in each direction. In the last set the writes go in first, so that
-    // back-to-back reads can still reach the last read slot while two write slots are free.
+    // Slots are taken lowest first in each direction, and the reads go in first.
     at = cycle + 1;
-    for (int pass = 0; pass < 2; pass++)
-      for (int s = 0; s < 96; s++) begin
-        write = s >= 64;
-        if (rank_of[s] >= 0 && write == ((set == 2) == (pass == 0))) begin
-          bank = rank_of[s] % 32;
-          schedule_request(at, rank_of[s], bank, row_of(5'(bank), hit ? 0 : 1), write);
-          ranks.push_back(rank_of[s]);
-        end
+    round_size = 0;
+    for (int s = 0; s < 96; s++) begin
+      write = s >= 64;
+      if (rank_of[s] >= 0) begin
+        bank = rank_of[s] % 32;
+        hit = hits == HIT_ALL || (hits == HIT_MIXED && (7 * rank_of[s] + path) % 3 == 0);
+        schedule_request(at, rank_of[s], bank, row_of(5'(bank), hit ? 0 : 1), write);
+        ranks.push_back(rank_of[s]);
+        round_write[round_size] = write;
+        round_bank[round_size] = bank;
+        round_partid[round_size] = rank_of[s];
+        round_ft[round_size] = rank_of[s] + 1;
+        round_level[round_size] = hit ? 3 : 2;
+        round_size++;
       end
+    end
     foreach (ranks[i]) begin
       wait_accepted(tag, at, 100);
       tags[ranks[i]] = tag;
+      round_tag[i] = tag;
     end
     ctrl_cycles(4);
 
@@ -2757,20 +3048,25 @@ module papayo_bwr_tb;
   endtask
 
   task automatic run_pair_order();
-    int  tag;
-    int  at;
-    int  n;
-    int  rounds;
-    int  late;
-    int  waited;
-    bit  in_order;
-    bit  ok;
+    int    tag;
+    int    at;
+    int    n;
+    int    late;
+    int    waited;
+    int    wrong;
+    int    rounds;
+    int    drain_value;
+    bit    in_order;
+    bit    ok;
+    string report;
+    string first_report;
+    string name;
 
     start_up();
     for (int p = 0; p < 64; p++)
       write_stride(p, 32'(p));
 
-    // DRAIN_HIGH of 127 keeps write-drain mode off, so reads and writes rank by finish time alone.
+    // DRAIN_HIGH of 127 keeps write-drain mode off.
     write_drain(32'h0000_007F);
 
     // every bank open, rows 0 hit and rows 1 miss
@@ -2786,42 +3082,59 @@ module papayo_bwr_tb;
     end
     ctrl_cycles(4);
 
-    for (int set = 0; set < 3; set++) begin
-      n = (set == 2) ? 62 : 64;
-      rounds = (set == 0) ? 34 : n;
-
-      // Partition 63 at MAX 0 without HARDLIM is demoted, so its parked entries sit below every round.
-      if (set == 2) begin
-        write_max(63, 32'h0);
-        for (int i = 0; i < 32; i++)
-          schedule_request(cycle + 1, 63, i, row_of(5'(i), 2), 1'b0);
-        for (int i = 0; i < 32; i++)
-          wait_accepted(tag, at, 100);
-        ctrl_cycles(4);
-      end
-
+    // each direction alone, in finish-time order over every ordered pair of its slots
+    for (int set = READ_SET; set <= WRITE_SET; set++) begin
+      n = (set == READ_SET) ? 64 : 32;
       late = 0;
-      for (int path = 0; path < rounds; path++) begin
-        order_round(set, n, path, path % 2 == 0, in_order);
+      for (int path = 0; path < n; path++) begin
+        order_round(set, n, path, (path % 2 == 0) ? HIT_ALL : HIT_NONE, in_order);
         late += !in_order;
       end
-      directed(late == 0, $sformatf("pair_order: slot set %0d issued in finish-time order in every one of %0d rounds (%0d did not)",
-                                    set, rounds, late));
-
-      // Drain mode from 24 writes. The writes must pass the 32 reads, which all rank ahead of them, until
-      // eight writes are left.
-      if (set == 1) begin
-        write_drain(32'h0000_0818);
-        order_round(1, 64, -1, 1'b1, in_order);
-        ok = 1'b1;
-        for (int r = 0; r < 20; r++)
-          ok &= issue_log[r].request.write && int'(issue_log[r].request.partid) == 32 + r;
-        directed(ok, "pair_order: in drain mode the first 20 issues are writes in finish-time order, ahead of every read");
-        write_drain(32'h0000_007F);
-      end
+      name = (set == READ_SET) ? "read" : "write";
+      directed(late == 0, $sformatf("pair_order: %s slots issued in finish-time order in every one of %0d rounds (%0d did not)",
+                                    name, n, late));
     end
 
-    write_max(63, 32'h0000_FFFF);
+    // Both directions at once, outside drain mode and then in it with two pairs of marks. No tie has been
+    // decided since the reset, so the bench's turn starts at the read.
+    for (int phase = 0; phase < 3; phase++) begin
+      drain_value = (phase == 0) ? 32'h0000_007F : (phase == 1) ? 32'h0000_0818 : 32'h0000_0C10;
+      rounds = (phase == 0) ? 24 : 6;
+      write_drain(drain_value);
+      rank_picks = 0;
+      rank_ties = 0;
+      rank_behind_writes = 0;
+      rank_drain_writes = 0;
+      wrong = 0;
+      first_report = "";
+      for (int path = 0; path < rounds; path++) begin
+        order_round(MIXED_SET, 64, path, (path % 4 == 0) ? HIT_NONE : HIT_MIXED, in_order);
+        if (check_rank_order(int'(drain_value[6:0]), int'(drain_value[14:8]), report) != 0) begin
+          wrong++;
+          if (first_report == "")
+            first_report = $sformatf(", first in path %0d: %s", path, report);
+        end
+      end
+      directed(wrong == 0,
+               $sformatf("pair_order: reads 0 to 31 with every write, DRAIN_CTL %h, follow the rank rule in every one of %0d rounds (%0d did not%s)",
+                         drain_value, rounds, wrong, first_report));
+      $display("pair_order: DRAIN_CTL %h, %0d picks, %0d behind ties, %0d behind writes over reads, %0d drain writes over reads",
+               drain_value, rank_picks, rank_ties, rank_behind_writes, rank_drain_writes);
+    end
+
+    // Drain mode from 24 writes of one level. Writes pass the 32 reads, which all rank ahead of them, until
+    // eight writes are left.
+    write_drain(32'h0000_0818);
+    order_round(MIXED_SET, 64, -1, HIT_ALL, in_order);
+    ok = 1'b1;
+    for (int r = 0; r < 20; r++)
+      ok &= issue_log[r].request.write && int'(issue_log[r].request.partid) == 32 + r;
+    directed(ok, $sformatf("pair_order: in drain mode the first 20 issues are writes in finish-time order, ahead of every read (order %s)",
+                           direction_pattern()));
+    wrong = check_rank_order(24, 8, report);
+    directed(wrong == 0, $sformatf("pair_order: the drain round follows the rank rule (%0d picks differ) %s", wrong, report));
+    write_drain(32'h0000_0818);
+
     end_directed("pair_order");
     finish_run(4000);
   endtask
