@@ -1808,6 +1808,10 @@ module papayo_bwr_tb;
   task automatic run_idle_vnow();
     int tag;
     int at;
+    int start_count;
+    int write_tag;
+    int early_tag;
+    int late_tag;
 
     start_up();
     write_stride(1, 32'h0000_FFFF);
@@ -1856,6 +1860,53 @@ module papayo_bwr_tb;
         fail($sformatf("idle partition %0d waited %0d cycles", p, tag_issue_cycle[tag] - at));
     end
     ctrl_cycles(200);
+    quiesce(4000);
+
+    // one write of partition 10 held back by a hard maximum of 0
+    spend_credits();
+    schedule_request(cycle + 2, 10, 24, row_of(24, 0), 1'b1);
+    wait_accepted(write_tag, at, 100);
+    write_max(10, 32'h8000_0000);
+    ctrl_cycles(8);
+    credit_hold = 1'b0;
+    release_credits(credits_held);
+
+    // vnow moves on by about 1.4 x 2^25 while the write waits
+    start_count = issued_count[0][1] + issued_count[1][1];
+    traffic(64'h6, 100, 40);
+    while (issued_count[0][1] + issued_count[1][1] - start_count < 700)
+      @(posedge ctrl_clk);
+    mesh_random = 1'b0;
+    at = cycle;
+    while (mesh_have || outstanding != 1 || cycle - last_issue_cycle < 8 || credits_owed != 0) begin
+      @(posedge ctrl_clk);
+      if (cycle - at > 1000)
+        fail($sformatf("%0d requests still outstanding besides the gated write", outstanding - 1));
+    end
+    directed(tag_pending[write_tag], "idle_vnow: the write of partition 10 waits through its hard maximum of 0");
+
+    // A read of partition 1 is stamped vnow + 65,536 and the restored write goes first. Modulo 2^26 its finish
+    // time is now ahead of vnow, so only its behind flag keeps vnow from jumping to it, which would leave the
+    // read behind and ahead of the read of partition 3 stamped next.
+    spend_credits();
+    schedule_request(cycle + 2, 1, 25, row_of(25, 0), 1'b0);
+    wait_accepted(early_tag, at, 100);
+    write_max(10, 32'h0000_FFFF);
+    ctrl_cycles(8);
+    issue_log.delete();
+    issue_log_on = 1'b1;
+    release_for(1, 100);
+    directed(int'(issue_log[0].request.tag) == write_tag,
+             "idle_vnow: a write more than half the range behind vnow issues before a read that is not behind");
+    schedule_request(cycle + 2, 3, 26, row_of(26, 0), 1'b0);
+    wait_accepted(late_tag, at, 100);
+    ctrl_cycles(8);
+    release_for(2, 100);
+    issue_log_on = 1'b0;
+    directed(int'(issue_log[1].request.tag) == late_tag,
+             $sformatf("idle_vnow: the behind write left vnow alone, so partition 3 at vnow + 1 issues before partition 1 at vnow + 65,536 (tag %0d first)",
+                       issue_log[1].request.tag));
+    end_directed("idle_vnow");
     finish_run(4000);
   endtask
 
