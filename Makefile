@@ -17,8 +17,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Fill is filler cells only, because decap cells placed after routing can
 # break spacing to the wires. The platform appends its decap cells to any
-# list that the design configuration gives.
-FILL := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# list that the design configuration gives. Each threshold voltage needs its
+# own fillers (DPL-0050 stopped the fill on the SLVT clock buffers).
+FILL := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+	FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+	FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \

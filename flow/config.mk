@@ -91,18 +91,12 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export ENABLE_RESISTANCE_AWARE = 1
 
-# The window region and the macro channels still overflow after the router's
-# own passes (1,740 after ten of them). Global routing stops after ten and
-# hands what is left to the detailed router, so that the run reaches a layout
-# and a sign-off verdict.
+# Global routing stops after ten extra passes and hands any overflow left to
+# the detailed router, so that a run always reaches a layout and a sign-off
+# verdict.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
-
-# Each pass of the detailed router costs many minutes at this size, so it
-# stops after ten passes (the count starts at 0) and the sign-off run reports
-# what is left.
-export DETAILED_ROUTE_END_ITERATION = 9
 
 # The stock repair after global routing buffers a large net one repeater at a
 # time and reroutes after each. On this design it had not finished its first

@@ -2,7 +2,7 @@
 include = "signoff/papayo_bwr.limits.toml"
 design = "design.json"
 
-# Gate-level runs, proofs and decks on about 155,000 placed cells take several
+# Gate-level runs, proofs and decks on about 115,000 placed cells take several
 # times the tool's default time-outs.
 patience = 3
 
@@ -104,14 +104,19 @@ from = ["ctrl_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches only the first stage of its own two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["ctrl_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "both resets are held inactive through shift, and the synchronizer stages shift as ordinary chain flops"
-
 # Activity for power and drop: the workload's steady-state window, without register traffic
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# AHB inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave tells transfers apart by HTRANS[1] alone, since NONSEQ and SEQ are handled alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "no writable register field lies in bits 30 to 16, so synthesis drops them after the write-data register"
