@@ -627,7 +627,7 @@ module papayo_bwr_tb;
     request_t seen;
     request_t expected;
     int       latency;
-    if (!dut_seq_issue_valid)
+    if (!compare_ctrl || !dut_seq_issue_valid)
       return;
     seen.partid = dut_seq_issue_partid;
     seen.tag = dut_seq_issue_tag;
@@ -816,7 +816,7 @@ module papayo_bwr_tb;
     mesh_req_row = request.row;
     mesh_req_col = request.col;
 
-    if (valid && dut_mesh_req_ready) begin
+    if (valid && compare_ctrl && dut_mesh_req_ready) begin
       tag_pending[request.tag] = 1'b1;
       tag_request[request.tag] = request;
       tag_accept_cycle[request.tag] = cycle;
@@ -843,6 +843,7 @@ module papayo_bwr_tb;
       ctrl_rst_n = 1'b0;
       ctrl_assert_cycle = cycle;
       ctrl_down = 1'b1;
+      compare_ctrl = 1'b0;
       credits_owed = 0;
       credits_held = 0;
       for (int i = 0; i < 64; i++)
@@ -852,7 +853,9 @@ module papayo_bwr_tb;
       ctrl_release_cycle = cycle;
     end
 
-    if (cycle >= 3)
+    // Controller outputs are unknown until the reset acts, three edges after ctrl_rst_n fell, so
+    // neither the checks nor the accepts use them before that.
+    if (cycle >= ctrl_assert_cycle + 3)
       compare_ctrl = 1'b1;
     if (compare_ctrl)
       compare_ctrl_outputs();
@@ -905,6 +908,7 @@ module papayo_bwr_tb;
     if (fab_reset_hold && fab_rst_n) begin
       fab_rst_n = 1'b0;
       fab_assert_cycle = fab_cycle;
+      compare_fab = 1'b0;
     end else if (!fab_reset_hold && !fab_rst_n) begin
       fab_rst_n = 1'b1;
       fab_release_cycle = fab_cycle;
@@ -913,7 +917,7 @@ module papayo_bwr_tb;
       $display("%0.2f ns fab: sel %0d trans %0d addr %h write %0d wdata %h ready %0d | dut %0d %0d %h | model %0d %0d %h",
                $realtime, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hwdata, ahb_hready,
                dut_ahb_hreadyout, dut_ahb_hresp, dut_ahb_hrdata, model_ahb_hreadyout, model_ahb_hresp, model_ahb_hrdata);
-    if (fab_cycle >= 3)
+    if (fab_cycle >= fab_assert_cycle + 3)
       compare_fab = 1'b1;
     if (compare_fab)
       compare_fab_outputs();
