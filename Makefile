@@ -64,9 +64,10 @@ finish:
 	$(ORFS) cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
+# The stock gds target leaves out 6_final.sdc, which the views need.
 gds:
 	$(ORFS) cts
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds $(FLOW_DIR)/6_final.sdc
 
 # hand-off views in build/views, from the final database unless VIEWS_ODB
 # names another. Each Liberty model is written in a session of its own.

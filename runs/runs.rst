@@ -117,3 +117,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 91,437 at 30% of the first pass (router)
      - \-
      - route-frozen.rst
+   * - route-split
+     - 1d2f0b7, 8699fa4
+     - GDS and the whole sign-off run, on a detailed route of one pass
+     - -106.7 (sign-off, routed), -24.9 (global routes), -0.2 (after the tree)
+     - -59.6 (sign-off, routed), -2.1 (global routes)
+     - -13.9 (sign-off, FF), -13.5 (global routes)
+     - 0
+     - 83,493 after pass 0, 32,163 after pass 1 (router); 3,023 shorts (sign-off lvs)
+     - 17,518 (after detailed routing, 58% without fill)
+     - route-split.rst

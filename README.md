@@ -11,47 +11,55 @@ port on the 250 MHz fabric clock. The block is built flat in ASAP7 at 800 MHz wi
 The specification is doc/plan.rst (design, derivations, floorplan and clocking) and doc/interface.rst (ports,
 registers, timing, resets, ordering). doc/design_review.rst answers the review findings.
 
-![Frozen RTL after global routing, 243.6 x 152.3 um, run route-frozen](runs/route-frozen.png)
+![Routed layout, 226.4 x 141.5 um, run route-split](runs/route-split.png)
 
-The picture is the global-route database of run route-frozen (flow of commit 4544db0 on the RTL frozen at
-4758b3a): ingress macros in the northeast corner, accounting macros in the southeast corner, the window and
-selector filling the rest. runs/route-frozen-congestion.png maps the overflow that global routing left.
+The picture is the routed database of run route-split (RTL and flow of commit 1d2f0b7, fill of 8699fa4):
+ingress macros in the northeast corner, accounting macros in the southeast corner, the window and selector
+filling the rest. The detailed route behind it had one pass only and is not clean.
 
 ## Status
 
-The design is **not signed off**, and no layout of it has been routed yet. The frozen RTL (commit 4758b3a) has
-been taken through placement, the clock tree and global routing (run route-frozen). Its detailed routing was
-stopped a third of the way through its first pass, with 91,437 violations and 34 GB in use and growing, before
-the machine would have run out of memory. Global routing counts 2.52 m of wire in the 239.3 x 148.0 um core,
-which needs 61% of every M2 to M7 track, so the design does not fit its outline as it stands
-(runs/route-frozen.rst says what to change first). Fill, GDS and the whole `signoff run` have therefore not run on
-any layout. signoff/pending lists what is known to be unmet.
+The design is **not signed off**. The RTL of commit 1d2f0b7 has been taken through every stage to GDS once
+(run route-split), and the whole `signoff run signoff/papayo_bwr.toml` has run on that GDS. Global routing
+converges with no overflow, but the detailed router needs about 47 minutes and 42 GB a pass at 12 threads and
+left 32,163 violations after two passes, so the GDS that sign-off judged comes from a single pass, with its
+shorts and spacing errors. signoff/pending lists every miss with its figure.
+
+The whole run ended with `SIGNOFF FAIL papayo_bwr (not signed off): 17 passed; failed: gatesim, structure,
+crossings, routing, ir, drc, lvs, slack, clocks, electrical, goals`. structure and crossings failed on the
+configuration and pass with commit 8699fa4, and gatesim failed on a bench fault that commit c016f21 fixes
+(`--only` runs on the same databases); the other misses are the design's and stand in signoff/pending.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | frozen RTL: -218.5 ps after placement, -42.6 ps after the tree and its repair, -528.4 ps (TNS -873.0 ns) on global routes | place-unified-2, 80e3b6a; route-frozen, 4544db0 |
-| Hold at FF, 10 ps uncertainty | WNS >= 0 | frozen RTL: -7.1 ps after the tree and its repair, -25.3 ps on global routes | place-unified-2, 80e3b6a; route-frozen, 4544db0 |
-| Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | lock, placement, sdc, constrained and exceptions pass `signoff run --early` on the frozen RTL's placement; not yet judged on a routed database | place-unified-2, ff33af6 |
-| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | frozen RTL after the tree, placement parasitics, by scripts/clock_report.tcl: 450.9 ps insertion, 83.4 ps skew (neither met) | place-unified-2, 80e3b6a |
-| SLVT share | at most 35% of cells | 12.4% after the tree (frozen RTL, scripts/clock_report.tcl) | place-unified-2, 80e3b6a |
-| Static IR drop per rail, 1.5 mW per macro | 3% | 1.76% VDD, 1.63% VSS, estimate at the floorplan of the earlier outline; not yet judged by `signoff` | place-96, 864527d |
-| Starting utilization | 52% | 53.2% at the start of placement (frozen RTL) | place-unified-2, af357b3 |
-| Die aspect | 1.6 | 1.600 (243.648 x 152.280 um) | place-unified-2, baa91f9 |
-| Accept and issue throughput | 51.2 GB/s | 51.20 and 51.18 GB/s (testbench workload) | signoff bench, fe66869 |
-| Latency from an empty window | 7 cycles | 7 cycles | signoff bench, fe66869 |
-| Size | about 50,000 cells | 127,226 cells synthesized at 96 entries (not met; the locked bar is 150,000) | place-unified-2 (its synthesis), 4758b3a |
-| Routing on M2 to M7 | no overflow, no violation | global routing: 2,164 overflow after ten passes; detailed routing stopped at 30% of its first pass with 91,437 violations (memory) | route-frozen, 4544db0 |
-| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | padding and reserved tracks clear after placement (frozen RTL); all 42,121 guides of clock nets above the leaf buffers on M6/M7 apart from pin access on the frozen RTL's global routes; not yet run on routed wires | place-unified-2, af357b3; route-frozen, 4544db0 |
-| Testbench | pass | 12 of 12 runs (17 cases) pass, 38.8 s together with eight checks running beside them | signoff --only lock,design,bench,mutants,coverage, 4544db0 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.4% lines, 97.3% branches; mutants 29 of 30 and 20 of 20 (one survivor listed) | signoff --only lock,design,bench,mutants,coverage, 4544db0 |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -106.7 ps, TNS -59.6 ns, 2,052 of 28,955 endpoints (pick loop), on a route of one detailed pass; -24.9 ps on global routes; -0.2 ps after the tree | route-split, 1d2f0b7 (sign-off, slack) |
+| Hold at FF, 10 ps uncertainty | WNS >= 0 | -13.9 ps at FF (91 endpoints), -6.7 ps at TT (11), scan inputs of the window entries | route-split, 1d2f0b7 (sign-off, slack) |
+| Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions pass in the whole run; the port paths are timed in the slack check, which fails on the pick loop | route-split, 1d2f0b7 |
+| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 364.3 ps insertion (macros 367.3 ps), 70.0 ps flop skew, on the routed database by scripts/clock_report.tcl (insertion not met) | route-split, 1d2f0b7 |
+| SLVT share | at most 35% of cells | 12.7% (scripts/clock_report.tcl on the routed database) | route-split, 1d2f0b7 |
+| Static IR drop per rail, 1.5 mW per macro | 3% | 4.22% VDD, 6.22% VSS by sign-off (not met), worst at the north-east macros | route-split, 1d2f0b7 |
+| Starting utilization | 52% | 51.1% at the start of placement | route-split, 1d2f0b7 |
+| Die aspect | 1.6 | 1.600 (226.368 x 141.480 um) | route-split, 1d2f0b7 |
+| Accept and issue throughput | 51.2 GB/s | 51.20 and 51.19 GB/s (testbench workload) | sign-off bench, 1d2f0b7 |
+| Latency from an empty window | 7 cycles | 7 cycles | sign-off bench, 1d2f0b7 |
+| Size | about 50,000 cells | 100,134 cells synthesized, 115,850 standard cells after the tree and its repair (not met; the locked bar is 150,000 synthesized) | route-split, 1d2f0b7 |
+| Routing on M2 to M7 | no overflow, no violation | global routing: no overflow, 1.28 m of wire; detailed routing: 83,493 violations after pass 0 (the GDS), 32,163 after pass 1 | route-split, 1d2f0b7 |
+| DRC and LVS | no error beyond a stock block's | DRC fails in rule groups beyond a stock block's and LVS finds 3,023 shorts, on the GDS of one detailed pass (not met) | route-split, 8699fa4 |
+| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | 1,672 clock segments off M6/M7, 0 unpadded, 171 shapes on reserved tracks (routed database) | route-split, 1d2f0b7 |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on the final netlist; no control output unknown after reset on the RTL and the final netlist | route-split, 1d2f0b7 |
+| Testbench | pass | 12 of 12 runs (17 cases) on RTL; on the synthesized and final netlists every run failed at 0 ns in the whole run, and after the bench fix of c016f21 `--only gatesim` passes 24 of 24 items (96 runs) | sign-off bench and gatesim, route-split |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.4% lines, 97.4% branches; mutants 29 of 30 and 20 of 20 (one survivor listed) | sign-off, route-split, 8aa2ae8 |
 
-Figures in the table come from the runs recorded in runs/ (runs/runs.rst has the table of runs). Those of the
-trial netlist are from commit b8d58d4, whose RTL is not the frozen one.
+Figures in the table come from the runs recorded in runs/ (runs/runs.rst has the table of runs, and
+runs/route-split.rst the record of this one).
 
 ## RTL freeze
 
-The RTL is frozen at commit 4758b3a. From there on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. The outline, 243.648 by 152.28 um, is fixed with it.
+The RTL was first frozen at commit 4758b3a. Commit 1d2f0b7 changed it after the freeze, for the reason that
+runs/route-frozen.rst gives (the one order over both directions could not be routed): each direction has its
+own order matrix again, and the read and write winners compare by rank. The RTL is frozen again at commit
+1d2f0b7, and the outline, 226.368 by 141.48 um, is fixed with it. From there on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 ## Building and testing
 
@@ -63,17 +71,18 @@ Tcl and GNU make.
 |---|---|
 | `make test` | The CI test: `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish`, `make gds` | Flow stages into build/flow, each database saved; up to the clock tree on 8 threads, routing and finishing on 12 |
-| `CHECK_ODB=DB IMAGE=PNG openroad -no_init -exit scripts/layout_image.tcl` | Picture of a database (cells, macros, pins), as runs/route-frozen.png |
+| `CHECK_ODB=DB IMAGE=PNG openroad -no_init -exit scripts/layout_image.tcl` | Picture of a database (cells, macros, wires, pins), as runs/route-split.png |
 | `$PYTHON_EXE scripts/congestion_map.py REPORT W H PNG` | Map of the overflow in a global-route congestion report, as runs/route-frozen-congestion.png |
-| `$PYTHON_EXE scripts/layout_picture.py GDS PNG` | Picture of a GDS by layer; written for the final GDS and not yet run on one |
+| `$PYTHON_EXE scripts/layout_picture.py GDS PNG` | Picture of a GDS by layer; it ran on the GDS of run route-split, where its default layers (M4 to M7) wash out into one colour, so the README shows scripts/layout_image.tcl's picture |
 | `make synth-units` | Cells per unit, with the hierarchy kept |
 | `make check-reset`, `check-scan`, `check-clock`, `check-rules` | The project's own checks (four-state reset, scan shift, clock insertion and skew with the SLVT share, the manufacturability rule report) |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
-| `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and one Liberty model per corner (each in a session of its own), SDC. It has run on the clock-tree database up to the SPEF step, which stops on a database without routed wires; it has not run on a routed database |
+| `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and one Liberty model per corner (each in a session of its own), SDC. It ran to the end on the routed database of run route-split (`make views VIEWS_ODB=build/flow/6_final.odb`, after the Makefile's gds target was made to write 6_final.sdc), so the views exist, but they carry the one-pass route's shorts and detours |
 
-`make test` on the frozen RTL took 77 minutes (4,602 s) in CI at commit 21e88ad, well over the 20 minutes CI aims
-at. Synthesis (about 35 minutes) and the Verilator build of the bench (about 27 minutes on three threads) were the
-longest steps when run alone. Coverage is in CI through `signoff run --only ...,coverage`, with no exclusions.
+`make test` on the RTL of 4758b3a took 77 minutes (4,602 s) in CI at commit 21e88ad, well over the 20 minutes CI
+aims at. The smaller netlist of 1d2f0b7 synthesizes in about 18 minutes and floorplans and places in about 21 on eight threads
+here, and its CI time has not been measured. Coverage is in CI through `signoff run --only ...,coverage`, with no
+exclusions.
 
 The SDCs source /opt/signoff/sdc.tcl, the sign-off tool's procedure that sets port budgets against the built
 clock tree, so a user of the constraints needs that file too.
@@ -95,20 +104,30 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
-- The design does not fit its outline. Global routing of the frozen RTL needs 61% of every M2 to M7 track, and
-  the detailed router's first pass grew past 34 GB with 91,437 violations a third of the way through
-  (runs/route-frozen.rst). The size is 2.5 times the requirements' estimate (127,226 cells synthesized): one
-  order over both directions has 4,560 pairs of entries, each with a stored matrix bit and a folded level term.
-- The pick loop misses by 218.5 ps after placement, 42.6 ps after the tree and its repair and 528.4 ps on global
-  routes, where long nets that fan entry flags across the window run on M2 to M4.
-- Three macros in each row face their western neighbour's back across a 5 um channel, and those channels hold
-  most of the overflow that global routing leaves.
-- Clock insertion is 450.9 ps against 350 ps and skew 83.4 ps against 80 ps (after the tree, placement
-  parasitics), and hold is 25.3 ps short on global routes.
-- Global routing may leave overflow, and the detailed router stops after ten passes (flow/config.mk). Both bound
-  the run time while the outline is too small; the sign-off run is to report what is left.
+- The detailed router cannot clean the route in a session: a pass takes about 47 minutes and up to 42 GB at 12
+  threads on the 47 GB machine, and two passes left 32,163 violations, most at M2 pin access and M4 spacing. The
+  GDS that sign-off judged comes from one pass, so its DRC, LVS (3,023 shorts), timing and drop figures rest on a
+  route with shorts and detours.
+- The pick loop met on global routes but misses by 106.7 ps on the one-pass route, where the winner's fan-out to
+  the gather grew.
+- Across directions, virtual-time order holds only to within the behind flag (doc/plan.rst, Selection and
+  levels): a write with an earlier finish time can follow reads with later ones until ``vnow`` passes it.
+- Hold misses by 13.9 ps at FF on scan inputs, and the repair after the tree could not close it (RSZ-0064).
+- Clock insertion is 364.3 ps against 350 ps on the routed database; skew (70.0 ps) is met.
+- Static drop is 4.22% on VDD and 6.22% on VSS against 3%, worst at the north-east macros.
+- The scan_en tree is built after the last repair, and its group nets break the slew limit (1.056 ns).
+- The 17 scan_out ports are driven by logic with no port buffer.
+- Clock wires behind the clock gates leave M6 and M7 (1,672 segments), and 171 route shapes lie on reserved
+  M5 and M6 tracks.
+- Every gate-level run of the bench failed at 0 ns in the whole sign-off run, because the bench checked outputs
+  before the reset had taken effect on netlists whose flops start random or at one. The fix (c016f21) passes
+  `--only gatesim`, but not yet inside a whole run, and it leaves the outputs unchecked for the three cycles
+  after each reset falls.
+- The pair_order case no longer parks demoted entries of partition 63 under full rounds, so level 0 under full
+  rounds is not exercised there.
 - One mutant survives: the MBWU_HI read select (no short run takes a monitor past 2^32 counts, and the monitors
   cannot be written).
-- The bench takes 38.8 s of its 40 s when other checks run beside it.
+- scripts/check_floorplan.tcl reads a placed database. Run on 6_final.odb, its padding and scan items fail, since
+  fillers take every free site and hold buffers sit in the chains.
 - improve_placement is off (ENABLE_DPO = 0), since it broke the padding rule on two cells.
 - The drop and timing figures near the macros rest on the fakeregfiles' typical-only Liberty and are estimates.
