@@ -81,7 +81,9 @@ insertion, skew and SLVT-share scripts of DR-10 have run on a clock-tree databas
        table.
      - Placed timing of the pick loop at SS, worst paths recorded in runs/: -48.6 ps at placement for the
        per-direction pick (place-96); -218.5 ps at placement and -42.6 ps after the tree for the one-order pick
-       of DR-12 (place-unified). Not closed.
+       of DR-12 (place-unified); -91.6 ps at placement, -0.2 ps after the tree, -24.9 ps on global routes and
+       -106.7 ps by sign-off on a one-pass detailed route for the per-direction pick with the rank compare
+       (route-split). Not closed.
    * - DR-9
      - M1 and M2 rails and M8 straps all run east to west, so stacks reach M8 only where a strap lies over a rail.
        17 of 20 rows and every macro's M4 supply pins have no path to the supply, and check_power_grid fails.

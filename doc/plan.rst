@@ -707,14 +707,15 @@ the eight at 96 entries. Taps and end caps add about 1%.
      - 29,777
      - 226.4 x 141.5 (die), 222.0 x 137.2 (core)
 
-The requirements' own estimate (8,000 um\ :sup:`2` of cells before scan) gives 20,900 um\ :sup:`2`, about 183 by
-114 um, which is where the first floorplan started. The synthesized netlist with one order per direction has
-12,788 um\ :sup:`2` of cells (14,312 with the macros in the yosys report, less the 1,524 above) and 13,963 flops, so
-the core must hold 29,777 um\ :sup:`2`. The die is N rows tall and N x 0.432 um wide, a multiple of both the site and
-the M4 pitch, and its core of N - 16 rows must leave 4 rows modulo 8, as every earlier outline did, so that the pins
-of both macro rows sit on M4 tracks. N = 516 gives a core of 29,510 um\ :sup:`2`, just short, so N = 524: a die of
-226.368 by 141.48 um and a core of 30,456 um\ :sup:`2`, which puts the estimate at 50.9%. The one-order netlist had a
-die of 243.648 by 152.28 um (N = 564). The outline is recomputed from the netlist after the scan swap, once the depth is chosen, and fixed at RTL freeze.
+The requirements' own estimate (8,000 um\ :sup:`2` of cells before scan) gives 20,900 um\ :sup:`2`, about 183 by 114
+um, which is where the first floorplan started. The synthesized netlist with one order per direction has 12,788 um\
+:sup:`2` of cells (14,312 with the macros in the yosys report, less the 1,524 above) and 13,963 flops, so the core
+must hold 29,777 um\ :sup:`2`. The die is N rows tall and N x 0.432 um wide, a multiple of both the site and the M4
+pitch, and its core of N - 16 rows must leave 4 rows modulo 8, as every earlier outline did, so that the pins of
+both macro rows sit on M4 tracks. N = 516 gives a core of 29,510 um\ :sup:`2`, just short, so N = 524: a die of
+226.368 by 141.48 um and a core of 30,456 um\ :sup:`2`, which puts the estimate at 50.9%. The one-order netlist had
+a die of 243.648 by 152.28 um (N = 564). The outline is recomputed from the netlist after the scan swap, once the
+depth is chosen, and fixed at RTL freeze.
 
 Pins
 ~~~~
