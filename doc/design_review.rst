@@ -160,3 +160,32 @@ interface description.
      - doc/interface.rst states that requests to one address are not ordered and that the channel's write buffer
        resolves write-after-write as well as read-after-write.
      - waw
+
+Faults found in the design
+--------------------------
+
+A further fault was found after the second review by working cases through the RTL. It held for the
+specification as it stood. It is fixed in the specification and the RTL, and is covered by a directed case of the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Partition A is demoted over its soft maximum with one request queued, while B and C, both with stride
+       65,535, alternate at a higher level and move ``vnow`` on by more than 2^25. A then sends again while B and C
+       switch to stride 10. A's live count is 1, so its stale last finish is compared with ``vnow`` modulo 2^26,
+       reads as ahead, and A's new request is stamped up to 2^25 ahead of B and C, behind millions of their issues.
+     - high
+     - Ingress stamps from the last finish only when S1 finds a request of the partition that ``vnow`` has not
+       passed: an unflagged valid window entry, or the partition in S2 or S3. Otherwise it stamps ``vnow`` +
+       stride. Finish times of a partition increase in stamp order, so the last finish can be ahead of ``vnow``
+       only in that case, and it is then within 19,464,192 of ``vnow``, where the modular compare is exact
+       (doc/plan.rst, Last finish). The live count is kept for the throttle only.
+     - directed case stale_last_finish in tb/papayo_bwr_tb.sv

@@ -602,8 +602,9 @@ Ordering and conflicts
    * - Requests meeting on
      - Outcome
    * - One partition, back to back
-     - Each request of a partition is stamped from the previous one's finish time, forwarded from S3 when the
-       previous one is one cycle ahead. With stride 256 and ``vnow`` 1,000, an idle partition's requests accepted in
+     - Each request of a partition is stamped one stride past the later of the previous one's finish time and
+       ``vnow``, compared as true virtual times that never wrap (doc/plan.rst, Finish times). The previous finish
+       time is forwarded from S3 when the previous request is one cycle ahead. With stride 256 and ``vnow`` 1,000, an idle partition's requests accepted in
        cycles 0 and 1 get 1,256 and 1,512. Requests of one partition, direction and level issue in acceptance
        order. A row hit or a level change can put a later one first. Across directions the read and write winners
        compare by rank (level, then whether ``vnow`` has passed an entry of that level), as doc/plan.rst gives under

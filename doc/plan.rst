@@ -43,7 +43,8 @@ software comes in from the west.
        open-row table and the broadcast register B1, descriptor writes
    * - ``bwr_window``
      - ctrl
-     - 64 read and 32 write entries in flops, row-hit updates, status copies, one order matrix over all entries
+     - 64 read and 32 write entries in flops, row-hit updates, status copies, one order matrix over all entries,
+       the lookup of unflagged entries for the stamp
    * - ``bwr_selector``
      - ctrl
      - Eligibility, levels, the matrix pick over all entries, the pick register, issue credits,
@@ -83,7 +84,7 @@ shows its new value in cycle *c* + 1. A pick in cycle *t* is the selection made 
 the pick register P1 at edge *t*.
 
 Take a read from partition 5 into an empty window, accepted in cycle 0. Its stride is the reset default (256), it
-has no live requests, and ``vnow`` is 1,000.
+has no requests in the block, and ``vnow`` is 1,000.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +96,10 @@ has no live requests, and ``vnow`` is 1,000.
      - ``mesh_req_valid`` and ``mesh_req_ready`` are high, and S1 is loaded at edge 0.
    * - 1
      - S1 drives the ``u_part_state`` read address. The lowest free read slot is allocated (slot 0), the initial
-       hit is looked up in the open-row table, and the status copy is taken from accounting. S2 is loaded at edge 1.
+       hit is looked up in the open-row table, the status copy is taken from accounting, and the window and S2 and
+       S3 are asked whether partition 5 has a request that ``vnow`` has not passed. S2 is loaded at edge 1.
    * - 2
-     - Stride and last finish arrive from the macro. Because the partition has no live requests, the stamp is
+     - Stride and last finish arrive from the macro. Because S1 found no such request, the stamp is
        ``vnow + 256`` = 1,256 and the stored last finish is ignored. S3 is loaded, last finish 1,256 is written back
        and the live count becomes 1, all at edge 2.
    * - 3
@@ -123,9 +125,9 @@ second request of a pair accepted in cycles 0 and 1 reads the macro at edge 2, t
 writes, and gets the old word. Stage 2 therefore takes the last finish from S3 whenever S3 is valid and holds the
 same partition. With stride 256 and ``vnow`` at 1,000 the pair is stamped 1,256 and 1,512.
 
-The stamp is ``max(last, vnow) + stride`` when the partition has live requests and ``vnow + stride`` when it has
-none. ``max`` is modular, as described under finish times below. The write of the last finish uses a mask on its
-own bits, so a stride written by software is never overwritten by traffic.
+The stamp is ``max(last, vnow) + stride``, where the maximum is that of the true virtual times, as if they never
+wrapped. How 26 bits give exactly that is described under finish times below. The write of the last finish uses a
+mask on its own bits, so a stride written by software is never overwritten by traffic.
 
 ``mesh_req_ready`` is a register loaded at every edge. It is high only when at least two read slots and two write
 slots will be free after that edge's allocation and release. Two are needed because ready is registered: while it
@@ -159,12 +161,51 @@ to 6,488,064 ahead of it, a spread of 12,976,128.
 
 With 25 bits half the range is 2^24 = 16,777,216, which covers that spread at 96 entries but not at 160, where 163
 live requests give a spread of 21,364,736. We keep 26 bits, whose half range of 2^25 = 33,554,432 covers every
-accepted depth, so every live comparison is correct.
+accepted depth. That makes every comparison between unflagged entries, new entries and ``vnow`` correct.
 
-Idle partitions need no comparison at all. Ingress keeps an 8-bit live count per partition (99 fits), raised when
-a request is stamped and lowered at the edge where ``vnow`` takes its pick into account. A partition with no live
-requests is stamped ``vnow + stride``. Without this, a partition that went idle while ``vnow`` moved on by more than
-2^25 would see its old last finish as being in the future and wait far behind everyone else.
+Last finish
+~~~~~~~~~~~
+
+The stored last finish *L* of a partition is a different matter, because nothing bounds how far ``vnow`` can pass
+it. The bound above covers live values ahead of ``vnow``, not behind it. A request can stay live while ``vnow``
+moves on by far more than 2^25: one demoted over its soft maximum while other levels issue, or one gated until the
+period boundary while partitions with strides near 65,536 move ``vnow`` by up to 2^32 in one period. A live count
+therefore cannot decide whether *L* may be compared. With the first design, which compared *L* whenever the live
+count was not zero, such a partition's next request read its stale *L* as ahead and was stamped up to 2^25 ahead of
+every other partition (DR-16).
+
+The finish times of one partition strictly increase in stamp order, since each is one stride past the later of the
+previous one and ``vnow``. So *L* is the finish time of the partition's newest request *N*, and *L* can be later
+than ``vnow`` only while *N* is live and not yet flagged behind. Once *N* is picked, ``vnow`` takes it into
+account, and once it is flagged, ``vnow`` has reached it.
+
+In S1 ingress therefore asks whether the partition has a request that ``vnow`` has not passed: a valid window entry
+of the partition with its behind flag clear, or a request of the partition in S2 or S3. Each entry compares its
+partition with S1's, the window ORs the 96 answers, and the result is registered as ``s2_ahead``. S2 compares *L*
+with ``vnow`` only when ``s2_ahead`` is set, and otherwise stamps ``vnow + stride``. This is exact. Take S2 in
+cycle *c*, so the answer was formed in cycle *c* - 1.
+
+* Answer clear. *N* was in neither S2 nor S3 in cycle *c* - 1, so S3 does not forward in cycle *c* and *N* was
+  inserted at edge *c* - 2 or earlier. In cycle *c* - 1 it was either flagged, so ``vnow`` had reached *L*, or no
+  longer valid. In the second case it was picked in cycle *c* - 2 or earlier, and its update of ``vnow`` landed at
+  edge *c* - 1 at the latest. Either way ``vnow`` in cycle *c* is at or past *L*, and ``vnow + stride`` is the
+  right stamp.
+* Answer set. Some request *E* of the partition was live and unflagged in cycle *c* - 1, so its finish time was
+  later than ``vnow`` of cycle *c* - 3. The worst case is an entry inserted at edge *c* - 2, which takes a clear
+  flag without a comparison and was stamped in cycle *c* - 3. *L* is at least the finish time of *E*. ``vnow``
+  moves at most once per edge, each time to a live finish time no more than 6,488,064 ahead of it, so in cycle *c*
+  it lies at most 3 x 6,488,064 = 19,464,192 past *L*. *L* lies at most 6,488,064 ahead of ``vnow``. Both are below
+  2^25, so the modular compare gives the true order.
+
+At 160 entries a jump is at most 163 x 65,536 = 10,682,368 and three of them 32,047,104, still below 2^25, so the
+rule holds at every accepted depth. The lookup costs one 6-bit compare per entry and a 96-input OR, a path of about
+500 ps from the S1 register to ``s2_ahead``. It reads the entries' valid and behind flops but is no part of the pick
+loop, and it takes the 64-to-1 selection of the live count out of the stamp path in S2.
+
+An idle partition is the simplest case of the rule: with nothing live, the answer is clear and the request is
+stamped ``vnow + stride``, however far ``vnow`` has moved. Ingress still keeps its 8-bit live count per partition
+(99 fits), raised when a request is stamped and lowered at the edge where ``vnow`` takes its pick into account, but
+only for the throttle.
 
 
 Selection and levels

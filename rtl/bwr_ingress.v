@@ -77,6 +77,8 @@ module bwr_ingress #(
     input      [5:0]           ps_sw_write_addr,
     input      [15:0]          ps_sw_write_stride,
     input                      window_busy,
+    output     [5:0]           query_partid,
+    input                      query_ahead,
     output                     core_busy,
     output                     ingress_busy,
 
@@ -122,6 +124,7 @@ module bwr_ingress #(
     reg                  s2_hit;
     reg [3:0]            s2_cur;
     reg [3:0]            s2_start;
+    reg                  s2_ahead;
 
     reg                  s3_valid;
     reg [4:0]            s3_bank;
@@ -369,6 +372,15 @@ module bwr_ingress #(
         end
     end
 
+    // S1 lookup of a live request that vnow has not passed
+    // The window answers for its unflagged entries, and S2 and S3 hold requests stamped too
+    // recently to be behind.
+    assign query_partid = s1_partid;
+
+    wire s1_ahead = query_ahead
+                    || (s2_valid && (s2_partid == s1_partid))
+                    || (s3_valid && (s3_partid == s1_partid));
+
     // S2
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -390,11 +402,11 @@ module bwr_ingress #(
             s2_hit    <= s1_hit;
             s2_cur    <= s1_status[7:4];
             s2_start  <= s1_status[3:0];
+            s2_ahead  <= s1_ahead;
         end
     end
 
     // live request counts and throttle
-    wire [PARTITIONS-1:0] live_nonzero;
     wire [PARTITIONS-1:0] throttle_next;
 
     generate
@@ -426,7 +438,6 @@ module bwr_ingress #(
             wire       pending_full = room[8] || (room[7:0] <= {6'd0, staged});
             wire       full_with_accept = room[8] || (room[7:0] <= {5'd0, staged_one_more});
 
-            assign live_nonzero[partition]  = (count != 8'd0);
             assign throttle_next[partition] = acct_cur_flat[4 * partition + 2]
                                               || (count >= entry_cap_flat[8 * partition +: 8])
                                               || pending_full
@@ -442,11 +453,10 @@ module bwr_ingress #(
         end
     end
 
-    wire s2_live = live_nonzero[s2_partid];
-
     // finish-time stamp
     // The last finish written by S3 at the edge that sampled our read is not in the macro word yet,
-    // so S3 forwards it.
+    // so S3 forwards it. The stored last finish is used only while s2_ahead is set. Otherwise vnow has
+    // passed it, possibly by more than half the range, where the modular compare would read it as ahead.
     wire [15:0]         stride_m1     = state_read_data[15:0];
     wire [VT_WIDTH-1:0] stored_last   = state_read_data[16 +: VT_WIDTH];
     wire                forward       = s3_valid && (s3_partid == s2_partid);
@@ -456,7 +466,7 @@ module bwr_ingress #(
     wire                last_is_later = (ahead != {VT_WIDTH{1'b0}}) && !ahead[VT_WIDTH-1];
     wire [VT_WIDTH-1:0] stamp_from_last = last_finish + stride;
     wire [VT_WIDTH-1:0] stamp_from_vnow = vnow + stride;
-    wire [VT_WIDTH-1:0] s2_ft = (s2_live && last_is_later) ? stamp_from_last : stamp_from_vnow;
+    wire [VT_WIDTH-1:0] s2_ft = (s2_ahead && last_is_later) ? stamp_from_last : stamp_from_vnow;
 
     // S3
     always @(posedge clk) begin

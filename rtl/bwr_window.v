@@ -35,6 +35,8 @@ module bwr_window #(
     input                                        acct_boundary,
 
     input  [25:0]                                vnow,
+    input  [5:0]                                 query_partid,
+    output                                       query_ahead,
 
     input                                        pick_valid,
     input  [5:0]                                 pick_partid,
@@ -98,6 +100,8 @@ module bwr_window #(
     wire [READ_ENTRIES-1:0]  rd_precedes_new;
     wire [WRITE_ENTRIES-1:0] wr_insert;
     wire [WRITE_ENTRIES-1:0] wr_precedes_new;
+    wire [READ_ENTRIES-1:0]  rd_query_ahead;
+    wire [WRITE_ENTRIES-1:0] wr_query_ahead;
 
     genvar n;
 
@@ -124,6 +128,7 @@ module bwr_window #(
                 .taken                  (rd_taken[n]),
                 .part_match             (rd_part_match[n]),
                 .vnow                   (vnow),
+                .query_partid           (query_partid),
                 .hit_clear_all          (hit_clear_all),
                 .hit_bank_op            (hit_bank_op),
                 .hit_activate           (hit_activate),
@@ -143,7 +148,8 @@ module bwr_window #(
                 .hit                    (rd_hit[n]),
                 .cur                    (rd_cur[4*n +: 4]),
                 .match_prev             (rd_match_prev[n]),
-                .precedes_new           (rd_precedes_new[n])
+                .precedes_new           (rd_precedes_new[n]),
+                .query_ahead            (rd_query_ahead[n])
             );
         end
     endgenerate
@@ -171,6 +177,7 @@ module bwr_window #(
                 .taken                  (wr_taken[n]),
                 .part_match             (wr_part_match[n]),
                 .vnow                   (vnow),
+                .query_partid           (query_partid),
                 .hit_clear_all          (hit_clear_all),
                 .hit_bank_op            (hit_bank_op),
                 .hit_activate           (hit_activate),
@@ -190,7 +197,8 @@ module bwr_window #(
                 .hit                    (wr_hit[n]),
                 .cur                    (wr_cur[4*n +: 4]),
                 .match_prev             (wr_match_prev[n]),
-                .precedes_new           (wr_precedes_new[n])
+                .precedes_new           (wr_precedes_new[n]),
+                .query_ahead            (wr_query_ahead[n])
             );
         end
     endgenerate
@@ -213,6 +221,9 @@ module bwr_window #(
         .precedes_new (wr_precedes_new),
         .order        (wr_order)
     );
+
+    // Ingress lookup
+    assign query_ahead = (|rd_query_ahead) | (|wr_query_ahead);
 
     // Entry counts
     // The take signals come at the end of the pick loop, so they only steer

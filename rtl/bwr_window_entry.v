@@ -17,6 +17,7 @@ module bwr_window_entry (
     input             taken,
     input             part_match,
     input      [25:0] vnow,
+    input      [5:0]  query_partid,
 
     input             hit_clear_all,
     input             hit_bank_op,
@@ -39,7 +40,8 @@ module bwr_window_entry (
     output reg        hit,
     output reg [3:0]  cur,
     output reg        match_prev,
-    output            precedes_new
+    output            precedes_new,
+    output            query_ahead
 );
 
     reg  [16:0] row;
@@ -70,6 +72,9 @@ module bwr_window_entry (
     wire reached = ~vnow_lead_sign;
 
     assign precedes_new = behind | ~new_lead_sign;
+
+    // Ingress lookup
+    assign query_ahead = valid & ~behind & (partid == query_partid);
 
     // Row hit
     wire bank_is_b1 = (bank == b1_bank);

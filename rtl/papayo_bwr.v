@@ -143,6 +143,8 @@ module papayo_bwr (
     wire         core_busy;
     wire         ingress_busy;
     wire         window_busy;
+    wire [5:0]   query_partid;
+    wire         query_ahead;
     wire [6:0]   read_entries;
     wire [6:0]   write_entries;
     wire         drain_mode;
@@ -265,6 +267,8 @@ module papayo_bwr (
         .ps_sw_write_addr       (ps_sw_write_addr),
         .ps_sw_write_stride     (ps_sw_write_stride),
         .window_busy            (window_busy),
+        .query_partid           (query_partid),
+        .query_ahead            (query_ahead),
         .core_busy              (core_busy),
         .ingress_busy           (ingress_busy),
         .state_read_en          (state_read_en),
@@ -308,6 +312,8 @@ module papayo_bwr (
         .acct_bcast_start       (acct_bcast_start),
         .acct_boundary          (acct_boundary),
         .vnow                   (vnow),
+        .query_partid           (query_partid),
+        .query_ahead            (query_ahead),
         .pick_valid             (pick_valid),
         .pick_partid            (pick_partid),
         .take_read              (take_read),
