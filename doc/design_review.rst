@@ -164,9 +164,9 @@ interface description.
 Faults found in the design
 --------------------------
 
-A further fault was found after the second review by working cases through the RTL. It held for the
-specification as it stood. It is fixed in the specification and the RTL, and is covered by a directed case of the
-testbench.
+Two more faults were found after the second review by working cases through the RTL. Both held for the
+specification as it stood. Each is fixed in the specification and the RTL, and each is covered by a directed case
+of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +189,18 @@ testbench.
        only in that case, and it is then within 19,464,192 of ``vnow``, where the modular compare is exact
        (doc/plan.rst, Last finish). The live count is kept for the throttle only.
      - directed case stale_last_finish in tb/papayo_bwr_tb.sv
+   * - DR-17
+     - A write of MBW_MAX[9] waits for its acknowledge when ``fab_rst_n`` is asserted. The reset clears the
+       request, address and write data at one edge while the controller's synchronizer still shows the request
+       high, so the controller can decode a bus in mid-change and write the limits of another partition. After
+       the reset, a new transfer can raise its request before the acknowledge of the abandoned access reaches the
+       fabric side, and take that acknowledge and its response as its own.
+     - high
+     - A request once raised stays up, with its address, direction and write data, through a fabric reset until
+       the synchronized acknowledge is seen, or until the synchronized ``ctrl_ready`` is low. The held bus is
+       loaded only at the edge that raises a request, from the registers of the address phase. A new request
+       waits until the abandoned one has fallen and the acknowledge is low. The reset clears a raised request only on
+       the acknowledge or while ``ctrl_ready`` is low, which gives it a defined value at power-on when both resets
+       are asserted together (doc/interface.rst, Fabric reset alone). The controller no longer drops an access whose
+       request falls early, since that cannot happen.
+     - directed case fabric_reset_write in tb/papayo_bwr_tb.sv

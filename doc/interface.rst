@@ -576,20 +576,48 @@ before the reset is never taken.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-While the fabric logic is in reset ``ahb_hreadyout`` is low, so no transfer is taken, and the request of the
-crossing is low. Mesh and sequencer traffic continue untouched.
-
-* A transfer in flight is abandoned on the bus. If the controller had already registered its request (cycle *a*
-  had occurred), the access completes in the controller, so a write takes effect. Its read data is dropped. The
-  controller lowers its acknowledge once it sees the request low.
-* Register contents are held in the controller and are not changed by a fabric reset.
+While the fabric logic is in reset ``ahb_hreadyout`` is low, so no transfer is taken. Mesh and sequencer traffic
+continue untouched, and the registers, which are held in the controller, are not changed by a fabric reset.
 
 ``ahb_hreadyout`` is a register loaded with 1 at the first ``fab_clk`` edge at which the synchronized reset is
 inactive. So if cycle 0 is the first fabric cycle out of reset, ``ahb_hreadyout`` is high from cycle 1 and the first
 transfer can be taken at edge 1. An address phase presented in cycle 0 sees HREADY low and is held by the master
-for one more cycle. This holds after every fabric reset, the first one included. The fabric side starts its
-crossing only once its synchronized acknowledge is low, so the transfer may wait for the acknowledge of an abandoned
-access to fall, and then completes normally.
+for one more cycle. This holds after every fabric reset, the first one included.
+
+A transfer in flight when the reset takes effect is abandoned on the bus and gets no response. What it does in
+the controller depends only on whether the fabric side had raised the request of the crossing at an edge before
+the first edge at which the reset takes effect. The request of a crossed transfer is raised at the edge that ends
+the first cycle of its data phase, or at a later edge of the data phase if the previous handshake has not ended by
+then (see below).
+
+* Request raised. The controller carries out the access exactly once, with the address and direction of the transfer
+  and the write data sampled from ``ahb_hwdata`` at the edge that raised the request, unless a controller reset
+  comes first. A write takes effect. A read has its side effects (a monitor or capture read loads MBWU_HI), and its
+  data is dropped. The request, address, direction and write data stay unchanged through the reset until the
+  synchronized acknowledge is high, and only then does the request fall. So the controller never sees the held bus
+  change while the request is high.
+* Request not raised. The access has no effect.
+
+The request can still be raised at the first and second ``fab_clk`` edges after ``fab_rst_n`` falls, before the
+reset takes effect. The master must therefore keep driving the data phase of a write, as it does through wait
+states, up to the second edge after ``fab_rst_n`` falls. A master reset through its own two-flop synchronizer from
+the same input does so. A write cut by a fabric reset at any cycle then leaves its register either at its old value
+or at the written value, and no other register changes. If the synchronized ``ctrl_ready`` is low during or after
+the fabric reset, the request falls without waiting for the acknowledge, as it does outside a fabric reset (see
+Controller reset alone).
+
+The fabric side raises the request of a new transfer only once the abandoned request has fallen and the
+synchronized acknowledge is low, so it never takes the acknowledge of the abandoned access for its own. The first
+transfer after the reset is taken as above and waits in its data phase until the abandoned handshake has ended,
+then crosses and completes normally. Its wait states can include the rest of the abandoned access, up to the 69
+controller cycles of a k walk, and one more round trip of the handshake through the synchronizers.
+
+At power-on the request has no value until a reset clears it, and the fabric reset clears it only while the
+synchronized ``ctrl_ready`` is low. Both reset inputs must therefore be low from power-up with both clocks running,
+and ``fab_rst_n`` must stay low until at least the fourth ``fab_clk`` edge after ``ctrl_rst_n`` falls. The
+controller's reset lowers ``ctrl_ready`` by the third ``ctrl_clk`` edge, and the fabric side then synchronizes it
+while its own reset is still in effect. A fabric reset alone, later on, may be of any length that meets the
+three-edge minimum.
 
 
 Ordering and conflicts

@@ -1,7 +1,8 @@
 // AHB-Lite slave on the fabric clock. It answers size, alignment and address errors itself and sends
 // every other access across to the controller as a level request with the address, direction and
 // write data held stable, then waits for the level acknowledge. While the synchronized controller ready
-// flag is low, accesses end with a two-cycle ERROR response and raise no request.
+// flag is low, accesses end with a two-cycle ERROR response and raise no request. A fabric reset never
+// cuts the handshake short: a request already raised stays up, with its bus, until the acknowledge.
 module bwr_ahb_slave (
     input             clk,
     input             rst_n,
@@ -61,10 +62,20 @@ module bwr_ahb_slave (
     reg         hreadyout;
     reg         hresp;
     reg  [31:0] hrdata;
+    reg         phase_write;
+    reg  [11:0] phase_address;
+
+    // held bus of the crossing, loaded only at the edge that raises the request
     reg         request;
     reg         write;
     reg  [11:0] address;
     reg  [31:0] wdata;
+
+    // A request left up outside STATE_WAIT belongs to an access abandoned by a fabric reset. It falls
+    // only once the controller has acknowledged it or is itself in reset, so the controller never sees
+    // the bus change under a request and never mistakes that acknowledge for a later access.
+    wire abandoned = request & (state != STATE_WAIT);
+    wire handshake_over = ack | !ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -72,18 +83,15 @@ module bwr_ahb_slave (
             hreadyout <= 1'b0;
             hresp <= 1'b0;
             hrdata <= 32'd0;
-            request <= 1'b0;
-            write <= 1'b0;
-            address <= 12'd0;
-            wdata <= 32'd0;
+            request <= request & !handshake_over;
         end else begin
             case (state)
                 STATE_IDLE: begin
                     hreadyout <= 1'b1;
                     hresp <= 1'b0;
                     if (taken) begin
-                        write <= ahb_hwrite;
-                        address <= ahb_haddr;
+                        phase_write <= ahb_hwrite;
+                        phase_address <= ahb_haddr;
                         hreadyout <= 1'b0;
                         if (local_error || !ready) begin
                             hresp <= 1'b1;
@@ -94,15 +102,17 @@ module bwr_ahb_slave (
                     end
                 end
 
-                // The previous acknowledge must be seen low before a new request, and
-                // HWDATA is held by the master through these wait states.
+                // The previous handshake must be over, request and acknowledge both low, before a new
+                // request. HWDATA is held by the master through these wait states.
                 STATE_PENDING: begin
                     if (!ready) begin
                         hresp <= 1'b1;
                         state <= STATE_ERROR;
-                    end else if (!ack) begin
-                        wdata <= ahb_hwdata;
+                    end else if (!ack && !request) begin
                         request <= 1'b1;
+                        write <= phase_write;
+                        address <= phase_address;
+                        wdata <= ahb_hwdata;
                         state <= STATE_WAIT;
                     end
                 end
@@ -131,6 +141,10 @@ module bwr_ahb_slave (
                     state <= STATE_IDLE;
                 end
             endcase
+
+            if (abandoned && handshake_over) begin
+                request <= 1'b0;
+            end
         end
     end
 

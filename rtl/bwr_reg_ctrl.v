@@ -112,7 +112,6 @@ module bwr_reg_ctrl #(
     reg  phase_three;
     reg  walking;
     reg  ack;
-    reg  dropped;
 
     wire start = !busy & request & seen_low & ctrl_ready;
 
@@ -197,7 +196,6 @@ module bwr_reg_ctrl #(
             phase_three <= 1'b0;
             walking <= 1'b0;
             ack <= 1'b0;
-            dropped <= 1'b0;
         end else begin
             phase_one <= start;
             phase_two <= phase_one;
@@ -209,23 +207,15 @@ module bwr_reg_ctrl #(
                 walking <= 1'b0;
             end
 
-            // A request that falls before the acknowledge comes from a fabric reset. The
-            // access still completes here but is never acknowledged.
-            if (start) begin
-                dropped <= 1'b0;
-            end else if (busy && !ack && !request) begin
-                dropped <= 1'b1;
-            end
-
+            // The fabric side keeps its request up until it sees the acknowledge, through a fabric
+            // reset too, so every access started here is acknowledged.
             if (start) begin
                 busy <= 1'b1;
-            end else if (respond && (dropped || !request)) begin
-                busy <= 1'b0;
             end else if (ack && !request) begin
                 busy <= 1'b0;
             end
 
-            if (respond && !dropped && request) begin
+            if (respond) begin
                 ack <= 1'b1;
             end else if (!request) begin
                 ack <= 1'b0;
