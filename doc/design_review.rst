@@ -160,3 +160,47 @@ interface description.
      - doc/interface.rst states that requests to one address are not ordered and that the channel's write buffer
        resolves write-after-write as well as read-after-write.
      - waw
+
+Faults found in the design
+--------------------------
+
+Two more faults were found after the second review by working cases through the RTL. Both held for the
+specification as it stood. Each is fixed in the specification and the RTL, and each is covered by a directed case
+of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Partition A is demoted over its soft maximum with one request queued, while B and C, both with stride
+       65,535, alternate at a higher level and move ``vnow`` on by more than 2^25. A then sends again while B and C
+       switch to stride 10. A's live count is 1, so its stale last finish is compared with ``vnow`` modulo 2^26,
+       reads as ahead, and A's new request is stamped up to 2^25 ahead of B and C, behind millions of their issues.
+     - high
+     - Ingress stamps from the last finish only when S1 finds a request of the partition that ``vnow`` has not
+       passed: an unflagged valid window entry, or the partition in S2 or S3. Otherwise it stamps ``vnow`` +
+       stride. Finish times of a partition increase in stamp order, so the last finish can be ahead of ``vnow``
+       only in that case, and it is then within 19,464,192 of ``vnow``, where the modular compare is exact
+       (doc/plan.rst, Last finish). The live count is kept for the throttle only.
+     - directed case stale_last_finish in tb/papayo_bwr_tb.sv
+   * - DR-17
+     - A write of MBW_MAX[9] waits for its acknowledge when ``fab_rst_n`` is asserted. The reset clears the
+       request, address and write data at one edge while the controller's synchronizer still shows the request
+       high, so the controller can decode a bus in mid-change and write the limits of another partition. After
+       the reset, a new transfer can raise its request before the acknowledge of the abandoned access reaches the
+       fabric side, and take that acknowledge and its response as its own.
+     - high
+     - A request once raised stays up, with its address, direction and write data, through a fabric reset until
+       the synchronized acknowledge is seen, or until the synchronized ``ctrl_ready`` is low. The held bus is
+       loaded only at the edge that raises a request, from the registers of the address phase. A new request
+       waits until the abandoned one has fallen and the acknowledge is low. The reset clears a raised request only on
+       the acknowledge or while ``ctrl_ready`` is low, which gives it a defined value at power-on when both resets
+       are asserted together (doc/interface.rst, Fabric reset alone). The controller no longer drops an access whose
+       request falls early, since that cannot happen.
+     - directed case fabric_reset_write in tb/papayo_bwr_tb.sv
