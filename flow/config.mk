@@ -82,7 +82,10 @@ export CTS_ARGS               = -sink_clustering_enable -buf_list {BUFx4_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export FUNCTIONAL_SDC         = $(PROJECT_ROOT)/constraints/papayo_bwr.func.sdc
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired to 8 ps beyond the 10 ps uncertainty of the constraints,
+# which covers the difference between placement estimates and extraction.
+# At 20 ps nearly every scan hop took a buffer.
+export HOLD_SLACK_MARGIN      = 8
 
 # routing
 export MIN_ROUTING_LAYER     = M2

@@ -90,6 +90,41 @@ foreach net_name {VDD VSS} {
     puts "grid: $stacks M5 to M7 stacks on $net_name"
 }
 
+# M4 pads of the rail stacks
+# pdngen meets the M4 minimum area at each M2 to M5 stack with a 46 nm
+# square. At that width the spacing table asks 72 nm of every M4 wire, so
+# each pad closed four or five horizontal tracks, and the first detailed route
+# left about 8,000 M4 markers against them. A minimum-width pad along the
+# track, as long as the minimum area needs, closes two.
+set m4 [$tech findLayer M4]
+set m4_width [$m4 getWidth]
+set dbu_per_um [$block getDbUnitsPerMicron]
+set m4_half_length [expr {((int(ceil([$m4 getArea] * $dbu_per_um * $dbu_per_um / $m4_width)) + 3) / 4) * 2}]
+set reshaped 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $m4} {
+                continue
+            }
+            set width [expr {[$sbox yMax] - [$sbox yMin]}]
+            set length [expr {[$sbox xMax] - [$sbox xMin]}]
+            if {$width <= $m4_width || $length > 2 * $m4_half_length} {
+                continue
+            }
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            set shape [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire $m4 \
+                [expr {$x - $m4_half_length}] [expr {$y - $m4_width / 2}] \
+                [expr {$x + $m4_half_length}] [expr {$y + $m4_width / 2}] $shape
+            incr reshaped
+        }
+    }
+}
+puts "grid: $reshaped M4 stack pads made minimum width"
+
 # utilization at the start of placement
 puts [format "floorplan: utilization %.1f%% with scan flops, taps and macros" [utilization $block]]
 

@@ -93,6 +93,11 @@ if {$insertion > 300.0} {
         $swapped [slow_insertion]]
 }
 
+# scan_en tree
+# It is built here, ahead of the last repair, so that repair sizes it and
+# the legalization below places it.
+source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
+
 puts "post_cts: before repair"
 report_tns
 report_wns
@@ -103,6 +108,13 @@ report_clock_skew
 # Setup first, where the slow corner binds, then hold, where the fast one does.
 repair_timing_helper -setup
 repair_timing_helper -hold
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+puts "post_cts: $hold_buffers hold buffers"
 
 pad_wide_cells
 detailed_placement

@@ -10,7 +10,6 @@ set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 
 pad_wide_cells
-source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
 # congestion left to the detailed router
 # The stock step routes once more after its power recovery, without the
@@ -49,9 +48,12 @@ puts "clock rules: non-default rule taken off $ruled nets"
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # capacity
-# The platform holds back a quarter of every layer. Only M2 and M3 serve pin
-# access, and the reserved tracks of M5 and M6 are obstructed already, so the
-# upper layers keep a tenth. The first route of this outline overflowed
-# mostly in the horizontal direction, over the window region.
-set_global_routing_layer_adjustment M2-M3 0.25
+# The platform holds back a quarter of every layer. The reserved tracks of M5
+# and M6 are obstructed already, so the upper layers keep a tenth. M2 keeps a
+# little more than the platform's quarter for pin access. Holding back more of
+# M2 and M3 (0.35 and 0.30, with 0.15 on M4) left 219 gcells of overflow on the
+# horizontal layers and cost about 120 ps of setup on the global routes
+# (runs/route-pads.rst).
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10

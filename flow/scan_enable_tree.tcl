@@ -94,21 +94,21 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets scan_en] \
     -load_pins [sta_pins $group_inputs] -location [list $root_x $root_y] \
     -buffer_name scan_en_root -net_name scan_en_root
 
-# legalize the new buffers only
+# sizing
+# Both modes hold scan_en by case analysis, so timing repair sees no
+# transition on the tree, and the nets from the root to the group buffers
+# reached about 1 ns in the first routed layout. The case is lifted for one
+# pass of repair_design, which buffers and sizes the tree's nets against the
+# library's slew limit like any other net. The caller legalizes the new cells.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 set new_cells 0
-set fixed {}
 foreach inst [$block getInsts] {
     if {[string match scan_en_* [$inst getName]]} {
         incr new_cells
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
     }
 }
-pad_wide_cells
-detailed_placement
-foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 puts "scan_en tree: $loads pins behind [dict size $tiles] leaf buffers, $groups group buffers and one root buffer ($new_cells cells)"

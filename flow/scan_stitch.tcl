@@ -127,6 +127,44 @@ proc scan_serpentine {flops} {
     return [concat $out $back]
 }
 
+# Order a band gate by gate. A hop between flops behind different clock gates
+# sees the difference of their insertion delays, and when the chains followed
+# location alone nearly every hop needed a hold buffer. So the flops of one
+# gate stay together, the gates follow the loop by their centers, and a band
+# has only as many such hops as it has gates. A gate's flops are also cut
+# into 30 um columns, so that the ungated flops, which span the band, do not
+# pull the chain across the die and back.
+proc scan_order_band {flops} {
+    set column [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups [dict create]
+    foreach entry $flops {
+        dict lappend groups [list [lindex $entry 3] [expr {[lindex $entry 1] / $column}]] $entry
+    }
+    set centers {}
+    dict for {gate members} $groups {
+        set x 0
+        set y 0
+        foreach entry $members {
+            incr x [lindex $entry 1]
+            incr y [lindex $entry 2]
+        }
+        set count [llength $members]
+        lappend centers [list $gate [expr {$x / $count}] [expr {$y / $count}]]
+    }
+    set order {}
+    set previous_x ""
+    foreach center [scan_serpentine $centers] {
+        set members [dict get $groups [lindex $center 0]]
+        set forward [lsort -integer -index 1 $members]
+        if {$previous_x ne "" && $previous_x > [lindex $center 1]} {
+            set forward [lreverse $forward]
+        }
+        set order [concat $order $forward]
+        set previous_x [lindex $center 1]
+    }
+    return $order
+}
+
 # scan flops and their domains
 set ctrl_flops {}
 set fab_flops {}
@@ -145,7 +183,8 @@ foreach inst [$block getInsts] {
     set clock_net [[$inst findITerm CLK] getNet]
     set domain [expr {$clock_net eq "NULL" ? "" : [scan_clock_port $clock_net]}]
     lassign [scan_center $inst] x y
-    set entry [list $inst $x $y]
+    set gate [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    set entry [list $inst $x $y $gate]
     switch -- $domain {
         ctrl_clk { lappend ctrl_flops $entry }
         fab_clk { lappend fab_flops $entry }
@@ -210,9 +249,9 @@ for {set band 0} {$band < $::scan_ctrl_chains} {incr band} {
     set first [expr {$band * $count / $::scan_ctrl_chains}]
     set last [expr {($band + 1) * $count / $::scan_ctrl_chains - 1}]
     set chain [lindex $chain_by_port $band 0]
-    dict set chains $chain [scan_serpentine [lrange $ctrl_sorted $first $last]]
+    dict set chains $chain [scan_order_band [lrange $ctrl_sorted $first $last]]
 }
-dict set chains $::scan_fab_chain [scan_serpentine $fab_flops]
+dict set chains $::scan_fab_chain [scan_order_band $fab_flops]
 
 # chain ends
 foreach chain [dict keys $chains] {
@@ -379,9 +418,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
         }
     }
 
+    # The port is driven by a buffer of its own, as every other output port is.
     set out_name "scan_out\[$chain\]"
     set out_net [scan_free_port $out_name]
-    scan_new_out_gate "scan_out_gate_$chain" $previous $out_net [$block findBTerm $out_name]
+    set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
+    scan_new_out_gate "scan_out_gate_$chain" $previous $gated [$block findBTerm $out_name]
+    scan_new_buffer "scan_out_buffer_$chain" $gated $out_net [$block findBTerm $out_name]
 }
 
 # chain list
