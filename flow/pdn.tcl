@@ -36,7 +36,17 @@ set pair_span 2.1
 set pairs [expr {int(($core_height - $pair_span) / 5.0) + 1}]
 set m8_offset [expr {($core_height - 5.0 * ($pairs - 1) - $pair_span) / 2 + 0.4}]
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 5.0 -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+
+# The M9 straps go in close VSS and VDD pairs, centered on the core like M8, so
+# that both nets have a strap within 5 um of every point, the east macros
+# included. With VSS and VDD spread evenly at 20 um, the last VSS strap was 17 um
+# short of the east edge, and the macros there drew their current over M8.
+set core_width [expr {[lindex [core_box $block] 2] - [lindex [core_box $block] 0]}]
+set m9_pitch 10.0
+set m9_pair_span 4.0
+set m9_pairs [expr {int(($core_width - $m9_pair_span) / $m9_pitch) + 1}]
+set m9_offset [expr {($core_width - $m9_pitch * ($m9_pairs - 1) - $m9_pair_span) / 2 + 0.8}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $m9_pitch -offset $m9_offset
 
 # connections
 # The deck wants more room between V8 cuts than pdngen leaves by default.
