@@ -5,30 +5,20 @@ source $::env(FLOW_SCRIPTS)/flow_util.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# via stacks
-# pdngen wants a via's enclosure inside the crossing itself, which two
-# minimum-width wires cannot give, so the stacks from each M5 strap to the M7
-# strap above it are placed here. A stack sits on every twentieth M6 track
-# (index 20n + 2, between reserved tracks), and over a macro, where the macro's
-# whole current comes up a few straps, on index 20n + 10 as well. Each has an M6
-# pad long enough for the layer's minimum area.
-set via56 [$tech findVia VIA56]
-set via67 [$tech findVia VIA67]
-set m6 [$tech findLayer M6]
-set pad_half_length [um_to_dbu 0.036]
-set pad_half_width [expr {[$m6 getWidth] / 2}]
-set via_reach [um_to_dbu 0.027]
-
-set stack_rows {}
-set index 0
-foreach position [track_positions $block M6] {
-    if {$index % 20 == 2} {
-        lappend stack_rows $position 0
-    } elseif {$index % 20 == 10} {
-        lappend stack_rows $position 1
-    }
-    incr index
-}
+# macro straps
+# A macro draws about 6 mW, which the single core strap of each net over it
+# cannot carry within the drop limit. Extra VSS and VDD straps on M5 with M7
+# above them cross every macro on free tracks of index 4n + 2, take the current
+# from each M4 supply pin of the macro and pass it up to the M8 straps. The
+# stacks below join their M5 and M7 like those of the core straps.
+set m5 [$tech findLayer M5]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set m8_reach [um_to_dbu 0.4]
+set macro_strap_step [um_to_dbu 0.768]
+set m5_half_width [expr {[$m5 getWidth] / 2}]
+set m7_half_width [um_to_dbu 0.08]
+set strap_clearance [um_to_dbu 0.384]
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -44,6 +34,131 @@ proc over_macro {boxes x y} {
         }
     }
     return 0
+}
+
+proc via_layers {sbox} {
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+    }
+    return [list $via [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+set vertical_straps {}
+foreach net_name {VDD VSS} {
+    set pin_vias($net_name) {}
+    set m8_straps($net_name) {}
+    set via78($net_name) ""
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                lassign [via_layers $sbox] via bottom top
+                lassign [$sbox getViaXY] x y
+                if {$bottom eq "M4" && [over_macro $macro_boxes $x $y]} {
+                    lappend pin_vias($net_name) [list $via $x $y]
+                } elseif {$bottom eq "M7" && $top eq "M8"} {
+                    set via78($net_name) $via
+                }
+                continue
+            }
+            switch [[$sbox getTechLayer] getName] {
+                M5 - M7 { lappend vertical_straps [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]] }
+                M8 { lappend m8_straps($net_name) $sbox }
+            }
+        }
+    }
+    if {$via78($net_name) eq ""} {
+        error "grid: no M7 to M8 via on $net_name"
+    }
+}
+
+set macro_straps 0
+foreach box $macro_boxes {
+    set low [expr {[$box xMin] + $strap_clearance / 2}]
+    set high [expr {[$box xMax] - $strap_clearance / 2}]
+    set last -1000000
+    set net_index 0
+    set index 0
+    foreach x [track_positions $block M5] {
+        if {$index % 4 != 2 || $x < $low || $x > $high || $x - $last < $macro_strap_step} {
+            incr index
+            continue
+        }
+        incr index
+        set clear 1
+        foreach strap $vertical_straps {
+            lassign $strap center bottom top
+            if {abs($x - $center) < $strap_clearance && $bottom < [$box yMax] && $top > [$box yMin]} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} {
+            continue
+        }
+        set net_name [lindex {VSS VDD} [expr {$net_index % 2}]]
+        incr net_index
+        set last $x
+        lappend vertical_straps [list $x [$box yMin] [$box yMax]]
+        set swire [lindex [[$block findNet $net_name] getSWires] 0]
+        odb::dbSBox_create $swire $m5 [expr {$x - $m5_half_width}] [$box yMin] \
+            [expr {$x + $m5_half_width}] [$box yMax] STRIPE
+        odb::dbSBox_create $swire $m7 [expr {$x - $m7_half_width}] [$box yMin] \
+            [expr {$x + $m7_half_width}] [$box yMax] STRIPE
+        # M4 pins, with the via pdngen put on the same pin
+        set pin_rows {}
+        foreach pin_via $pin_vias($net_name) {
+            lassign $pin_via via via_x y
+            if {$y > [$box yMin] && $y < [$box yMax] && $via_x > [$box xMin] && $via_x < [$box xMax] && $y ni $pin_rows} {
+                odb::dbSBox_create $swire $via $x $y STRIPE
+                lappend pin_rows $y
+            }
+        }
+        # M8 straps
+        # pdngen ends each M8 strap at the last core M7 strap of its net, which
+        # leaves the east part of the east macros without M8. Such a strap is
+        # lengthened to reach the new M7 strap.
+        set m8_index 0
+        foreach m8_strap $m8_straps($net_name) {
+            if {[$m8_strap yMin] > [$box yMin] && [$m8_strap yMax] < [$box yMax] && $x > [$m8_strap xMin]} {
+                if {$x + $m8_reach > [$m8_strap xMax]} {
+                    set m8_wire [$m8_strap getSWire]
+                    set m8_box [list [$m8_strap xMin] [$m8_strap yMin] [expr {$x + $m8_reach}] [$m8_strap yMax]]
+                    odb::dbSBox_destroy $m8_strap
+                    set m8_strap [odb::dbSBox_create $m8_wire $m8 {*}$m8_box STRIPE]
+                    lset m8_straps($net_name) $m8_index $m8_strap
+                }
+                odb::dbSBox_create $swire $via78($net_name) $x [expr {([$m8_strap yMin] + [$m8_strap yMax]) / 2}] STRIPE
+            }
+            incr m8_index
+        }
+        incr macro_straps
+    }
+}
+puts "grid: $macro_straps M5 and M7 straps over macros"
+
+# via stacks
+# pdngen wants a via's enclosure inside the crossing itself, which two
+# minimum-width wires cannot give, so the stacks from each M5 strap to the M7
+# strap above it are placed here. A stack sits on every twentieth M6 track
+# (index 20n + 2, between reserved tracks), and over a macro, where the macro's
+# whole current comes up, on every free track of index 4n + 2. Each has an M6 pad long enough for the layer's minimum area.
+set via56 [$tech findVia VIA56]
+set via67 [$tech findVia VIA67]
+set m6 [$tech findLayer M6]
+set pad_half_length [um_to_dbu 0.036]
+set pad_half_width [expr {[$m6 getWidth] / 2}]
+set via_reach [um_to_dbu 0.027]
+
+set stack_rows {}
+set index 0
+foreach position [track_positions $block M6] {
+    if {$index % 20 == 2} {
+        lappend stack_rows $position 0
+    } elseif {$index % 4 == 2} {
+        lappend stack_rows $position 1
+    }
+    incr index
 }
 
 foreach net_name {VDD VSS} {
@@ -200,26 +315,33 @@ foreach layer_name {M5 M6} {
 # drop estimate
 # Standard cells are not placed yet, so their power is spread over the tap cells
 # (not the end caps, which crowd the short rows beside the macros), which sit
-# evenly over every row. Each macro draws 1.5 mW. The analysis adds a
-# power given here to the instance's own Liberty power, so a macro gets the
-# difference. M8 and M9 get the extraction rules' resistance, which the platform
-# leaves out.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# evenly over every row. A macro draws its Liberty power, as in sign-off, but
+# never less than the 1.5 mW of the plan. The kit's fakeregfile Liberty gives
+# about 6 mW at the workload's activity, four times the plan, and the macros are
+# where the drop peaks. The analysis adds a power given here to the instance's
+# own Liberty power, so a macro gets only the difference, if any.
+# M8 and M9 get the sheet resistance of M7 (0.401 ohm per square at their
+# minimum width), as in sign-off, because the platform leaves them out.
+set_layer_rc -layer M8 -resistance 1.0025e-2 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 1.0025e-2 -capacitance 1e-10
 
 # The power groups are total, sequential, combinational, clock, macro and pad,
 # each as internal, switching, leakage and total.
 set scene [sta::cmd_scene]
 set power_groups [sta::design_power $scene]
 set logic_power [expr {[lindex $power_groups 3] - [lindex $power_groups 19]}]
-set macro_power 0.0015
+set macro_floor 0.0015
+set macro_total 0.0
 set macros {}
 set taps {}
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {$type eq "BLOCK"} {
         set liberty_power [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_power - $liberty_power}]
+        if {$liberty_power < $macro_floor} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_floor - $liberty_power}]
+        }
+        set macro_total [expr {$macro_total + max($liberty_power, $macro_floor)}]
         lappend macros [$inst getName]
     } elseif {$type eq "CORE_WELLTAP" && [string match TAP_* [$inst getName]]} {
         lappend taps [$inst getName]
@@ -230,14 +352,15 @@ foreach name $taps {
     set_pdnsim_inst_power -inst $name -power $tap_power
 }
 
-set supply $::env(VOLTAGE)
+# The limit is a share of the typical supply, which sign-off uses too.
+set supply $::env(TC_VOLTAGE)
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 set report [open $::env(REPORTS_DIR)/2_grid_drop.rpt w]
 puts $report "# generated by flow/pdn_finish.tcl"
-puts $report [format "logic power estimate %.2f mW on %d taps, macros %d x %.2f mW, supply %.3f V" \
-    [expr {$logic_power * 1e3}] [llength $taps] [llength $macros] [expr {$macro_power * 1e3}] $supply]
+puts $report [format "logic power estimate %.2f mW on %d taps, %d macros %.2f mW together, supply %.3f V" \
+    [expr {$logic_power * 1e3}] [llength $taps] [llength $macros] [expr {$macro_total * 1e3}] $supply]
 set worst_percent 0.0
 foreach net_name {VDD VSS} {
     utl::teeStringBegin
