@@ -47,7 +47,7 @@ floorplan:
 	$(ORFS) floorplan
 
 place:
-	$(ORFS) place
+	$(ORFS) $(PLACE_ARGS) place
 
 cts:
 	$(ORFS) cts
@@ -143,26 +143,37 @@ check-rules:
 # CI: the function checks, the flow through detailed placement with its own
 # stops, sign-off's early checks on the placed database, and the floorplan and
 # scan check, which reads padding from the legalized placement. Each sign-off
-# run gets a folder of its own, since a run empties it.
+# run gets a folder of its own, since a run empties it. The function checks and
+# the flow run side by side. The CI flow has a folder of its own and places
+# without the timing- and routability-driven passes of global placement, which
+# took most of its time and only move cells, so a later `make signoff` in the
+# same checkout never takes its placement.
 SIGNOFF_CONFIG := signoff/papayo_bwr.toml
 CI_THREADS     := 8
+CI_FLOW_DIR    := $(ROOT)/build/ci-flow
+CI_PLACE_ARGS  := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
-.PHONY: test test-function test-flow test-early test-floorplan
+.PHONY: test test-function test-placed test-flow test-early test-floorplan
 
-test: test-function test-flow test-early test-floorplan
+test:
+	$(MAKE) -j 2 --output-sync=target test-function test-placed
 	@echo "4 passed, 0 failed"
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_THREADS) --out build/signoff/ci-function
 
+test-placed: test-flow
+	$(MAKE) test-early
+	$(MAKE) test-floorplan
+
 test-flow:
-	$(MAKE) place
+	$(MAKE) place FLOW_DIR=$(CI_FLOW_DIR) PLACE_ARGS="$(CI_PLACE_ARGS)"
 
-test-early: test-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(CI_THREADS) --out build/signoff/ci-early
+test-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DIR)/3_place.odb -j $(CI_THREADS) --out build/signoff/ci-early
 
-test-floorplan: test-flow
-	CHECK_ODB=$(FLOW_DIR)/3_place.odb CHECK_START_ODB=$(FLOW_DIR)/2_floorplan.odb CHECK_CONFIG=$(ROOT)/flow/config.mk \
+test-floorplan:
+	CHECK_ODB=$(CI_FLOW_DIR)/3_place.odb CHECK_START_ODB=$(CI_FLOW_DIR)/2_floorplan.odb CHECK_CONFIG=$(ROOT)/flow/config.mk \
 		openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # Full sign-off: every stage from a clean checkout to GDS, then the whole
