@@ -896,7 +896,10 @@ its runs together take less than 40 seconds:
      - What it checks
    * - workload
      - Sustained traffic over two or more banks and partitions. It prints ``FIGURE accept_gbps``,
-       ``FIGURE issue_gbps`` and ``FIGURE empty_latency_cycles`` and gives the activity for power.
+       ``FIGURE issue_gbps`` and ``FIGURE empty_latency_cycles`` and gives the activity for power. The mesh
+       offers one request per cycle, so before the measurement the sequencer holds its credits until 24 requests
+       wait. Otherwise the window holds only as many requests as picks were lost, and the bank and partition
+       masks can leave none of them eligible.
    * - limits
      - Minimum, soft and hard maximum, budgets of zero and two, a budget lowered with entries queued, pause and
        restore of a partition, counts checked in every period

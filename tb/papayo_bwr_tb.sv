@@ -1356,6 +1356,16 @@ module papayo_bwr_tb;
     credit_delay_min = 0;
     credit_delay_max = 2;
     traffic(partition_range(0, 7), 100, 40);
+
+    // The mesh offers one request per cycle, the issue rate, so the window keeps only
+    // as many requests as picks were lost, and with a few queued the bank and partition
+    // masks can leave nothing eligible. The sequencer holds its credits until 24
+    // requests wait, so the measurement sees a window that has a choice.
+    credit_hold = 1'b1;
+    while (outstanding < 24)
+      @(posedge ctrl_clk);
+    credit_hold = 1'b0;
+    release_credits(credits_held);
     ctrl_cycles(2500);
 
     start_ns = $realtime;
