@@ -59,9 +59,9 @@
       "+test=rowhit",
       "+test=regs",
       "+test=credits",
-      "+test=idle_vnow",
+      "+test=idle_vnow,stale_last_finish",
       "+test=throttle",
-      "+test=ctrl_reset,fab_reset",
+      "+test=ctrl_reset,fab_reset,fab_reset_write",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -136,12 +136,19 @@ module bwr_model #(
     logic [5:0]  s3_partid;
     int          s3_index;
     logic [25:0] s3_ft;
+    logic [63:0] s3_ft_full;
 
     // partition state words and their read register
     logic [15:0] state_stride [64];
     logic [25:0] state_last [64];
     logic [15:0] state_stride_q;
     logic [25:0] state_last_q;
+
+    // Finish times and vnow without the wrap, so that the stamp takes the true later of the last finish and
+    // vnow. Their low 26 bits are the values above.
+    logic [63:0] state_last_full [64];
+    logic [63:0] state_last_full_q;
+    logic [63:0] vnow_full;
 
     logic [7:0]  live [64];
 
@@ -438,9 +445,10 @@ module bwr_model #(
         logic        k_accept;
         logic        sw_block;
         logic        limit_broadcast;
-        logic [25:0] last;
-        logic [25:0] base;
-        logic [25:0] stamp;
+        logic [63:0] last;
+        logic [63:0] base;
+        logic [63:0] stamp;
+        logic [25:0] vnow_step;
         logic [63:0] insert_count_next;
         logic [6:0]  capture_address;
         logic [31:0] read_value;
@@ -492,6 +500,7 @@ module bwr_model #(
             seq_issue_partid <= 6'd0;
             credits <= 4'(ISSUE_CREDITS);
             vnow <= 26'd0;
+            vnow_full <= 64'd0;
             drain_mode <= 1'b0;
             tie_turn <= 1'b0;
             period_count <= 16'd0;
@@ -631,9 +640,9 @@ module bwr_model #(
             end
 
             // finish-time stamp in S2
-            last = (s3_valid && s3_partid == s2_partid) ? s3_ft : state_last_q;
-            base = (live[s2_partid] != 8'd0 && later(last, vnow)) ? last : vnow;
-            stamp = base + {10'd0, state_stride_q} + 26'd1;
+            last = (s3_valid && s3_partid == s2_partid) ? s3_ft_full : state_last_full_q;
+            base = (live[s2_partid] != 8'd0 && last > vnow_full) ? last : vnow_full;
+            stamp = base + 64'(state_stride_q) + 64'd1;
 
             insert_count_next = insert_count + {63'd0, s3_valid};
 
@@ -641,6 +650,7 @@ module bwr_model #(
             if (init_active) begin
                 state_stride[init_address] <= 16'h00FF;
                 state_last[init_address] <= 26'd0;
+                state_last_full[init_address] <= 64'd0;
                 limit_min[init_address] <= 16'h0000;
                 limit_max[init_address] <= 16'hFFFF;
                 limit_hard[init_address] <= 1'b0;
@@ -697,6 +707,7 @@ module bwr_model #(
                 slot_free[alloc_index] <= 1'b0;
                 state_stride_q <= state_stride[s1_partid];
                 state_last_q <= state_last[s1_partid];
+                state_last_full_q <= state_last_full[s1_partid];
             end
 
             s3_valid <= s2_valid;
@@ -706,9 +717,12 @@ module bwr_model #(
             s3_tag <= s2_tag;
             s3_partid <= s2_partid;
             s3_index <= s2_index;
-            s3_ft <= stamp;
-            if (s2_valid)
-                state_last[s2_partid] <= stamp;
+            s3_ft <= stamp[25:0];
+            s3_ft_full <= stamp;
+            if (s2_valid) begin
+                state_last[s2_partid] <= stamp[25:0];
+                state_last_full[s2_partid] <= stamp;
+            end
 
             // live counts
             if (s2_valid && !(pick_valid && pick_partid == s2_partid))
@@ -778,8 +792,11 @@ module bwr_model #(
             // egress
             if (pick_valid) begin
                 slot_free[pick_index] <= 1'b1;
-                if (!pick_behind && later(pick_ft, vnow))
+                if (!pick_behind && later(pick_ft, vnow)) begin
                     vnow <= pick_ft;
+                    vnow_step = pick_ft - vnow;
+                    vnow_full <= vnow_full + 64'(vnow_step);
+                end
             end
             egress_valid <= pick_valid;
             egress_write <= pick_write;

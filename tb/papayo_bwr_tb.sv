@@ -1914,6 +1914,71 @@ module papayo_bwr_tb;
     finish_run(4000);
   endtask
 
+  // Partition 3 is demoted (soft maximum of zero) with one read queued while reads of partitions 1 and 2,
+  // at stride 65,535, move vnow on by about 1.5 x 2^25 past its finish time. Then partitions 1 and 2 drop to
+  // stride 10, partition 3 sends again and is restored. Its queued read keeps its live count up, and its last
+  // finish is more than half the range behind vnow, so a compare modulo 2^26 would take that last finish as
+  // the later one and stamp the new read about 2^24 ahead of everything else.
+  localparam int STALE_STEPS = 768;
+
+  // Stamped vnow + 256, the new read follows only the entries of partitions 1 and 2 at or below that, one
+  // or two of each, since their queued reads lie 65,535 apart and their later ones are stamped past their
+  // own last finish. So it issues a few picks after the restore write, which takes about 30 cycles.
+  localparam int STALE_BOUND = 64;
+
+  task automatic run_stale_last_finish();
+    int tag;
+    int at;
+    int queued_tag;
+    int fresh_tag;
+    int first_count [1:2];
+    int restore_at;
+    bit issued;
+
+    start_up();
+    write_stride(1, 32'h0000_FFFE);
+    write_stride(2, 32'h0000_FFFE);
+    write_max(3, 32'h0000_0000);
+
+    // Credits come back late, so reads of both partitions queue up to their caps a level above the
+    // demoted read, and it never wins.
+    credit_delay_min = 4;
+    credit_delay_max = 8;
+    traffic(64'h6, 100, 0);
+    ctrl_cycles(200);
+    schedule_request(cycle + 1, 3, 7, row_of(7, 0), 1'b0);
+    wait_accepted(queued_tag, at, 400);
+    first_count[1] = issued_count[0][1];
+    first_count[2] = issued_count[0][2];
+    while (issued_count[0][1] - first_count[1] < STALE_STEPS || issued_count[0][2] - first_count[2] < STALE_STEPS) begin
+      @(posedge ctrl_clk);
+      if (cycle - at > 4 * STALE_STEPS)
+        fail("stale_last_finish: partitions 1 and 2 stopped issuing");
+    end
+    directed(tag_pending[queued_tag],
+             $sformatf("stale_last_finish: the demoted read of partition 3 waits while partitions 1 and 2 issue %0d and %0d reads at stride 65,535",
+                       issued_count[0][1] - first_count[1], issued_count[0][2] - first_count[2]));
+
+    credit_delay_min = 0;
+    credit_delay_max = 2;
+    write_stride(1, 32'd9);
+    write_stride(2, 32'd9);
+    schedule_request(cycle + 1, 3, 9, row_of(9, 0), 1'b0);
+    wait_accepted(fresh_tag, at, 400);
+    ctrl_cycles(8);
+    restore_at = cycle;
+    write_max(3, 32'h0000_FFFF);
+    await_issue(fresh_tag, max_of(restore_at + STALE_BOUND - cycle, 0), issued);
+    directed(tag_issue_cycle[queued_tag] >= 0, "stale_last_finish: the queued read of partition 3 issues once restored");
+    directed(issued && tag_issue_cycle[fresh_tag] - restore_at <= STALE_BOUND,
+             $sformatf("stale_last_finish: the new read of partition 3 is stamped from vnow and issues within %0d cycles of the restore write (%s)",
+                       STALE_BOUND, issued ? $sformatf("after %0d", tag_issue_cycle[fresh_tag] - restore_at) : "still waiting"));
+    end_directed("stale_last_finish");
+
+    mesh_random = 1'b0;
+    finish_run(4000);
+  endtask
+
   task automatic run_throttle();
     int          count;
     int          low;
@@ -2136,6 +2201,135 @@ module papayo_bwr_tb;
     reg_expect(MBW_MIN + 12'h1C, 32'h0000_1111);
     check_monitor_live(2, 1'b0);
     ctrl_cycles(500);
+    finish_run(4000);
+  endtask
+
+  // Limits that differ in every word, so that a write landing on the wrong word shows in a read-back
+  function automatic logic [31:0] limit_value(input logic [11:0] address);
+    return (address[11:8] == 4'h2) ? {16'h0, min_shadow[address[7:2]]} : max_value[address[7:2]];
+  endfunction
+
+  task automatic set_limit(input logic [11:0] address, input logic [31:0] value);
+    if (address[11:8] == 4'h2)
+      min_shadow[address[7:2]] = value[15:0];
+    else
+      max_value[address[7:2]] = value & 32'h8000_FFFF;
+  endtask
+
+  // Reads MBW_MIN and MBW_MAX of every partition and counts the words that differ from the bench's view,
+  // which the caller has set for the word that the cut write may or may not have reached.
+  task automatic check_limits(input string when, output int wrong);
+    logic [31:0] rdata;
+    logic [11:0] address;
+    bit          error;
+    bit          aborted;
+    string       first;
+    wrong = 0;
+    first = "";
+    for (int q = 0; q < 64; q++)
+      for (int base = 'h200; base <= 'h300; base += 'h100) begin
+        address = 12'(base + 4 * q);
+        ahb_transfer(1'b0, address, 3'b010, '0, rdata, error, aborted);
+        if (error || aborted || rdata != limit_value(address)) begin
+          if (wrong == 0)
+            first = $sformatf(", first %h reads %h, expected %h, error %0d, aborted %0d", address, rdata,
+                              limit_value(address), error, aborted);
+          wrong++;
+        end
+      end
+    directed(wrong == 0, $sformatf("fab_reset_write: %s, every MBW_MIN and MBW_MAX reads back as expected (%0d differ%s)",
+                                   when, wrong, first));
+  endtask
+
+  // A write of MBW_MIN or MBW_MAX of a partition other than 0 is cut by a fabric reset held for the
+  // shortest legal time, three edges. The edge at which the reset acts steps through every fabric cycle of
+  // the access, from before its address phase to after the acknowledge has fallen. The target then holds
+  // its old or its new value, the new one whenever the write was answered OKAY, no other word changes, and
+  // the first access after the reset completes. The mesh and the sequencer keep going throughout.
+  task automatic run_fab_reset_write();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] readback;
+    logic [31:0] probe_value;
+    logic [11:0] address;
+    logic [11:0] probe_address;
+    bit          error;
+    bit          aborted;
+    bit          cut;
+    bit          refused;
+    bit          probe_error;
+    bit          probe_aborted;
+    string       probe_kind;
+    string       outcome;
+    int          p;
+    int          start;
+    int          length;
+    int          wrong;
+
+    start_up();
+    for (int q = 0; q < 64; q++) begin
+      write_min(q, 32'h0000_0100 + 32'(q));
+      write_max(q, 32'h0000_F000 + 32'(q));
+    end
+    credit_delay_max = 2;
+    traffic(partition_range(0, 7), 60, 40);
+
+    // fabric cycles of an undisturbed write
+    @(posedge fab_clk);
+    start = fab_cycle;
+    write_min(1, 32'h0000_0201);
+    length = fab_cycle - start;
+    $display("fab_reset_write: an undisturbed limit write takes %0d fabric cycles", length);
+
+    for (int fall = 0; fall <= length + 6; fall++) begin
+      p = 1 + fall % 63;
+      address = ((fall % 2 == 0) ? MBW_MIN : MBW_MAX) + 12'(4 * p);
+      previous = limit_value(address);
+      value = ((fall % 2 == 0) ? 32'h0000_5000 : 32'h0000_A000) + 32'(fall);
+
+      // The write's address phase is driven in the fourth fabric cycle and the reset input falls in
+      // cycle fall + 1, so it acts at the edge that ends cycle fall + 3.
+      @(posedge fab_clk);
+      fork
+        begin
+          repeat (3) @(posedge fab_clk);
+          ahb_transfer(1'b1, address, 3'b010, value, rdata, refused, cut);
+        end
+        begin
+          repeat (fall) @(posedge fab_clk);
+          fab_reset_hold = 1'b1;
+          repeat (3) @(posedge fab_clk);
+          fab_reset_hold = 1'b0;
+        end
+      join
+      while (!fab_rst_n)
+        @(posedge fab_clk);
+
+      // the first access after the reset: a read, or a write of another partition
+      probe_address = ((fall % 2 == 0) ? MBW_MAX : MBW_MIN) + 12'(4 * ((p + 32) % 64));
+      probe_value = 32'h0000_3000 + 32'(fall);
+      ahb_transfer(fall % 4 >= 2, probe_address, 3'b010, probe_value, rdata, probe_error, probe_aborted);
+      probe_kind = (fall % 4 >= 2) ? "write" : $sformatf("read, expected %h, read %h", limit_value(probe_address), rdata);
+      directed(!probe_error && !probe_aborted && (fall % 4 >= 2 || rdata == limit_value(probe_address)),
+               $sformatf("fab_reset_write: reset %0d cycles into a write, the first access after it ends OKAY (%h, %s)",
+                         fall, probe_address, probe_kind));
+      if (fall % 4 >= 2 && !probe_error && !probe_aborted)
+        set_limit(probe_address, probe_value);
+
+      // the target, old or new, and new when the write was answered OKAY
+      ahb_transfer(1'b0, address, 3'b010, '0, readback, error, aborted);
+      outcome = cut ? "cut" : refused ? "answered ERROR" : "answered OKAY";
+      directed(!error && !aborted && (cut ? (readback == previous || readback == value) : (!refused && readback == value)),
+               $sformatf("fab_reset_write: reset %0d cycles into a write of %h to %h (%s), the word reads %h, old %h",
+                         fall, value, address, outcome, readback, previous));
+      if (readback == value)
+        set_limit(address, value);
+      check_limits($sformatf("reset %0d cycles into a write of %h", fall, address), wrong);
+    end
+
+    end_directed("fab_reset_write");
+    mesh_random = 1'b0;
     finish_run(4000);
   endtask
 
@@ -3213,7 +3407,8 @@ module papayo_bwr_tb;
   function automatic bit known_case(input string name);
     case (name)
       "workload", "limits", "rowhit", "regs", "credits", "idle_vnow", "throttle", "ctrl_reset", "fab_reset",
-      "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order":
+      "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order", "stale_last_finish",
+      "fab_reset_write":
         return 1'b1;
       default:
         return 1'b0;
@@ -3237,6 +3432,8 @@ module papayo_bwr_tb;
       "period_change": run_period_change();
       "waw":        run_waw();
       "pair_order": run_pair_order();
+      "stale_last_finish": run_stale_last_finish();
+      "fab_reset_write": run_fab_reset_write();
     endcase
   endtask
 
