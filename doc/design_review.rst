@@ -188,7 +188,8 @@ of the testbench.
        stride. Finish times of a partition increase in stamp order, so the last finish can be ahead of ``vnow``
        only in that case, and it is then within 19,464,192 of ``vnow``, where the modular compare is exact
        (doc/plan.rst, Last finish). The live count is kept for the throttle only.
-     - directed case stale_last_finish in tb/papayo_bwr_tb.sv
+     - directed case stale_last_finish in tb/papayo_bwr_tb.sv (run ``test=idle_vnow,stale_last_finish``). On the
+       RTL before the fix it fails: the new read of A is still waiting 64 cycles after its maximum is restored.
    * - DR-17
      - A write of MBW_MAX[9] waits for its acknowledge when ``fab_rst_n`` is asserted. The reset clears the
        request, address and write data at one edge while the controller's synchronizer still shows the request
@@ -203,4 +204,8 @@ of the testbench.
        the acknowledge or while ``ctrl_ready`` is low, which gives it a defined value at power-on when both resets
        are asserted together (doc/interface.rst, Fabric reset alone). The controller no longer drops an access whose
        request falls early, since that cannot happen.
-     - directed case fabric_reset_write in tb/papayo_bwr_tb.sv
+     - directed case fab_reset_write in tb/papayo_bwr_tb.sv (run ``test=ctrl_reset,fab_reset,fab_reset_write``): a
+       fabric reset at each of 15 fabric cycles of a limit write to partitions 1 to 15, then a read-back of every
+       MBW_MIN and MBW_MAX word. It passes on the RTL before the fix too, since the hazard needs the request
+       synchronizer to resolve a cycle late, which a simulation without delays never does. The fix rests on the
+       argument above and the case holds the specified outcome.

@@ -952,6 +952,10 @@ its runs together take less than 40 seconds:
      - Credit starvation and return at every latency
    * - idle_vnow
      - A partition idle while ``vnow`` moves on by more than half its range
+   * - stale_last_finish
+     - A demoted partition with one read queued while two partitions at stride 65,535 move ``vnow`` on by about
+       1.5 x 2^25. Its next read must be stamped from ``vnow`` and issue within 64 cycles of the restore (DR-16).
+       It runs in the same simulation as idle_vnow.
    * - throttle
      - A gated partition at maximum 0 with HARDLIM during the workload, and entry caps
    * - ctrl_reset
@@ -959,6 +963,10 @@ its runs together take less than 40 seconds:
        after it
    * - fab_reset
      - Fabric reset alone in mid-traffic and during an access, and an access in the first cycle after it
+   * - fab_reset_write
+     - A fabric reset at each of the 15 fabric cycles of a limit write to partitions 1 to 15, the next access
+       checked, then every MBW_MIN and MBW_MAX word read back (DR-17). It runs in the same simulation as
+       ctrl_reset and fab_reset.
    * - random
      - Random traffic, broadcasts and register accesses, over a few seeds
    * - vt_order, gated_fill, period_change, waw
