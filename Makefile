@@ -70,14 +70,16 @@ gds:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds $(FLOW_DIR)/6_final.sdc
 
 # hand-off views in build/views, from the final database unless VIEWS_ODB
-# names another. Each Liberty model is written in a session of its own.
+# names another. Each Liberty model is written in a session of its own, and
+# the typical corner takes the platform's TT libraries.
 VIEWS_DIR     ?= $(ROOT)/build/views
 VIEWS_ODB     ?= $(FLOW_DIR)/6_final.odb
 VIEWS_GDS     ?= $(basename $(VIEWS_ODB)).gds
 VIEWS_SDC     ?= $(basename $(VIEWS_ODB)).sdc
+VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS := 3
 VIEWS_RUN = env TMPDIR=/tmp $(MAKE) $(ORFS_ARGS) run NUM_CORES=$(VIEWS_THREADS) \
-	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 	WORK_HOME=$(abspath $(VIEWS_DIR)) RESULTS_DIR=$(abspath $(VIEWS_DIR)) \
 	LOG_DIR=$(abspath $(VIEWS_DIR))/logs REPORTS_DIR=$(abspath $(VIEWS_DIR))/reports \
 	OBJECTS_DIR=$(abspath $(VIEWS_DIR))/objects
@@ -90,9 +92,29 @@ views: $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_SDC)
 	cp $(VIEWS_SDC) $(VIEWS_DIR)/papayo_bwr.final.sdc
 	grep -v set_driving_cell $(ROOT)/constraints/papayo_bwr.func.sdc > $(VIEWS_DIR)/objects/papayo_bwr.model.sdc
 	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views
-	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=model_slow VIEWS_CORNER=slow
-	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=model_fast VIEWS_CORNER=fast
+	for corner in $(VIEWS_CORNERS); do \
+		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=model_$$corner VIEWS_CORNER=$$corner || exit 1; \
+	done
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/papayo_bwr.gds
+
+# The views against the routed database they came from. Port timing of the
+# block and of the model is tabled per corner, one session at a time, and
+# check_views.tcl compares the tables and checks the abstract. A session that
+# fails leaves no table, which check_views.tcl reports as a failure.
+VIEWS_SPEF ?= $(basename $(VIEWS_ODB)).spef
+
+.PHONY: check-views
+check-views:
+	rm -f $(VIEWS_DIR)/reports/port_timing.*
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=check_block_$$corner \
+			VIEWS_CORNER=$$corner CHECK_SIDE=block CHECK_SPEF=$(abspath $(VIEWS_SPEF)) || status=1; \
+		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=check_model_$$corner \
+			VIEWS_CORNER=$$corner CHECK_SIDE=model || status=1; \
+	done; \
+	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views || status=1; \
+	exit $$status
 
 # CI runs the flow through global placement. The hooks stop it on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro

@@ -30,13 +30,13 @@ set_cmd_units -time ps -capacitance fF -resistance kOhm -distance um
 source $::env(FLOW_SCRIPTS)/pre_final_report.tcl
 
 # parasitics
-# The platform's extraction rules hold one process model, so the slow and the
-# fast corner get the same extraction, written once for each corner.
+# The platform's extraction rules hold one process model, so every sign-off
+# corner gets the same extraction, written once for each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # write_spef only reports an empty extraction, so a missing file stops here.
-foreach corner $::env(CORNERS) {
+foreach corner $::env(VIEWS_CORNERS) {
     set spef $views/$design.$corner.spef
     write_spef $spef
     if {![file exists $spef]} {
@@ -66,3 +66,17 @@ foreach layer [$tech getLayers] {
     }
 }
 write_abstract_lef -bloat_factor 0 $views/$design.lef
+
+# estimate note
+set file [open $views/$design.estimates.txt w]
+puts $file "Estimates among the views of $design
+
+The Liberty models ([join [lmap corner $::env(VIEWS_CORNERS) {string cat $design.$corner.lib}] {, }]) are
+estimates. The fakeregfile macros have a typical Liberty only, which every
+corner reads, so each arc that passes a macro carries its typical timing,
+and every figure taken from these models is an estimate as well.
+
+The SPEF files of all corners come from the one process model of the
+platform's extraction rules and are the same parasitics. The LEF abstract,
+the netlists, the GDS and the constraints rest on no Liberty view."
+close $file
