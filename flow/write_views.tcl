@@ -76,6 +76,12 @@ estimates. The fakeregfile macros have a typical Liberty only, which every
 corner reads, so each arc that passes a macro carries its typical timing,
 and every figure taken from these models is an estimate as well.
 
+The models are written without the derates of the constraints, which the
+writer sets aside, so the chip must apply its own on-chip variation to
+them. Each output has one clock-to-output arc, the latest, which also
+serves as the earliest arrival, so a hold check at the chip's receiving
+registers is optimistic by the spread between the two.
+
 The SPEF files of all corners come from the one process model of the
 platform's extraction rules and are the same parasitics. The LEF abstract,
 the netlists, the GDS and the constraints rest on no Liberty view."
