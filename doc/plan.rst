@@ -686,6 +686,41 @@ design has 64 read and 32 write entries. One order over both directions added 2,
 the rank compare (see Selection and levels) the netlist has 100,134 cells and 13,963 flops, the issues left
 included. The window is never shrunk by any other means, and no logic is added to reach a size.
 
+The planned size is therefore corrected to about 100,000 cells at 96 entries, against the estimate of about 50,000
+at 128. The difference lies in the order matrices and the pick. The two per-direction matrices hold 2,016 + 496 =
+2,512 pairs, each with a stored bit, its write logic at insert and a folded level term, and the selector's pick terms
+grow with the same pairs. The RTL after DR-16 and DR-17 gives 99,811 cells flat (ORFS synthesis at the slow corner,
+run route-s2). ``make synth-units`` keeps each module, which costs about a tenth more cells, and splits them so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``bwr_window`` (entries and both order matrices)
+     - 47,144
+     - 8,862
+   * - ``bwr_selector`` (pick terms, rank compare, pick register)
+     - 25,658
+     - 53
+   * - ``bwr_accounting``
+     - 18,420
+     - 2,777
+   * - ``bwr_ingress``
+     - 12,880
+     - 1,486
+   * - ``bwr_reg_ctrl``
+     - 4,509
+     - 635
+   * - ``bwr_egress``, ``bwr_ahb_slave``, resets, wrappers and glue
+     - 1,535
+     - 181
+   * - Total (hierarchical)
+     - 110,146
+     - 13,994
+
 Two things follow from the shorter write queue. One descriptor macro holds all 32 write slots, so the block has
 three descriptor macros (``u_desc_rd0``, ``u_desc_rd1``, ``u_desc_wr0``) and eight fakeregfile macros in all, where
 the requirements count nine for 128 entries. The reset values of the drain marks are three quarters and a quarter of

@@ -101,10 +101,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 
-# The stock repair after global routing buffers a large net one repeater at a
-# time and reroutes after each. On this design it had not finished its first
-# net after 13 minutes, so timing is repaired after the clock tree only.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on the global routes. The placement estimate after
+# the tree had the pick loop and the vnow fan-out met, and the global routes
+# then read -175.9 ps at SS (runs/route-pads.rst). The stock repair here
+# used to stall on the 16,500-pin scan_en net, which is now a buffered tree
+# before this stage.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The kit has no diode cell, so antenna repair has nothing to insert.
 export SKIP_ANTENNA_REPAIR          = 1
