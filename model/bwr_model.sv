@@ -263,6 +263,10 @@ module bwr_model #(
     logic        hreadyout_q;
     logic        ready_q;
     int          fab_wait_count;
+    logic [11:0] phase_addr;
+    logic        phase_write;
+
+    // held bus of the crossing, loaded at the edge that raises the request
     logic [11:0] fab_addr;
     logic        fab_write;
     logic [31:0] fab_wdata;
@@ -1024,17 +1028,22 @@ module bwr_model #(
     end
 
     // fabric side: AHB-Lite slave and the request half of the crossing
+    // A fabric reset leaves a raised request and its bus alone. The request falls once the controller has
+    // acknowledged it or has lost ready, and a new transfer waits in its data phase until then.
     always @(posedge fab_clk) begin : fabric
         logic take;
         logic refuse;
+        logic handshake_over;
+        logic abandoned;
+
+        handshake_over = ack_sync_2 || !ready_sync_2;
+        abandoned = xfer_req && fab_state != FAB_WAIT;
 
         if (!fab_reset_n) begin
             fab_state <= FAB_IDLE;
             fab_wait_count <= 0;
-            fab_addr <= 12'd0;
-            fab_write <= 1'b0;
-            fab_wdata <= 32'd0;
-            xfer_req <= 1'b0;
+            if (handshake_over)
+                xfer_req <= 1'b0;
             ahb_hrdata <= 32'd0;
             hreadyout_q <= 1'b0;
             ahb_hresp <= 1'b0;
@@ -1045,8 +1054,8 @@ module bwr_model #(
             case (fab_state)
                 FAB_IDLE, FAB_ERROR2: begin
                     if (take) begin
-                        fab_addr <= ahb_haddr;
-                        fab_write <= ahb_hwrite;
+                        phase_addr <= ahb_haddr;
+                        phase_write <= ahb_hwrite;
                         fab_wait_count <= 1;
                         hreadyout_q <= 1'b0;
                         ahb_hresp <= refuse;
@@ -1059,17 +1068,18 @@ module bwr_model #(
                 end
 
                 FAB_DATA: begin
-                    if (fab_wait_count == 1)
-                        fab_wdata <= ahb_hwdata;
                     if (!ready_sync_2) begin
                         ahb_hresp <= 1'b1;
                         fab_state <= FAB_ERROR1;
                     end else if (fab_wait_count < FAB_DATA_WAITS) begin
                         fab_wait_count <= fab_wait_count + 1;
-                    end else if (ack_sync_2) begin
+                    end else if (ack_sync_2 || xfer_req) begin
                         fab_state <= FAB_HOLD;
                     end else begin
                         xfer_req <= 1'b1;
+                        fab_addr <= phase_addr;
+                        fab_write <= phase_write;
+                        fab_wdata <= ahb_hwdata;
                         fab_state <= FAB_WAIT;
                     end
                 end
@@ -1078,8 +1088,11 @@ module bwr_model #(
                     if (!ready_sync_2) begin
                         ahb_hresp <= 1'b1;
                         fab_state <= FAB_ERROR1;
-                    end else if (!ack_sync_2) begin
+                    end else if (!ack_sync_2 && !xfer_req) begin
                         xfer_req <= 1'b1;
+                        fab_addr <= phase_addr;
+                        fab_write <= phase_write;
+                        fab_wdata <= ahb_hwdata;
                         fab_state <= FAB_WAIT;
                     end
                 end
@@ -1111,6 +1124,9 @@ module bwr_model #(
 
                 default: fab_state <= FAB_IDLE;
             endcase
+
+            if (abandoned && handshake_over)
+                xfer_req <= 1'b0;
         end
     end
 

@@ -2255,7 +2255,9 @@ module papayo_bwr_tb;
   // shortest legal time, three edges. The edge at which the reset acts steps through every fabric cycle of
   // the access, from before its address phase to after the acknowledge has fallen. The target then holds
   // its old or its new value, the new one whenever the write was answered OKAY, no other word changes, and
-  // the first access after the reset completes. The mesh and the sequencer keep going throughout.
+  // the first access after the reset completes. The mesh and the sequencer keep going throughout. Which of
+  // old and new is right at each point is the model's to say, since it raises and holds the request as the
+  // design must, so the read-back and the issue stream are also compared with it.
   task automatic run_fab_reset_write();
     logic [31:0] rdata;
     logic [31:0] value;
@@ -2276,8 +2278,12 @@ module papayo_bwr_tb;
     int          start;
     int          length;
     int          wrong;
+    int          kept_old;
+    int          took_new;
 
     start_up();
+    kept_old = 0;
+    took_new = 0;
     for (int q = 0; q < 64; q++) begin
       write_min(q, 32'h0000_0100 + 32'(q));
       write_max(q, 32'h0000_F000 + 32'(q));
@@ -2335,9 +2341,16 @@ module papayo_bwr_tb;
                          fall, value, address, outcome, readback, previous));
       if (readback == value)
         set_limit(address, value);
+      if (cut && !error && !aborted) begin
+        kept_old += int'(readback == previous);
+        took_new += int'(readback == value);
+      end
       check_limits($sformatf("reset %0d cycles into a write of %h", fall, address), wrong);
     end
 
+    // both outcomes of a cut write
+    directed(kept_old > 0 && took_new > 0,
+             $sformatf("fab_reset_write: %0d cut writes kept the old value and %0d took the new one", kept_old, took_new));
     end_directed("fab_reset_write");
     mesh_random = 1'b0;
     finish_run(4000);
