@@ -141,11 +141,12 @@ SCAN_ODB  ?= $(firstword $(wildcard $(addprefix $(FLOW_DIR)/,6_final.odb 5_route
 CLOCK_ODB ?= $(firstword $(wildcard $(addprefix $(FLOW_DIR)/,6_final.odb 5_route.odb 4_cts.odb)))
 RULE_ODB  ?= $(firstword $(wildcard $(addprefix $(FLOW_DIR)/,6_final.odb 5_route.odb)))
 RESET_NETLIST ?= $(firstword $(wildcard $(addprefix $(FLOW_DIR)/,6_final.v 1_2_yosys.v)))
+SUPPLY_ODB ?= $(FLOW_DIR)/3_place.odb
 CHECK_THREADS := 3
 
-.PHONY: checks check-reset check-reset-netlist check-scan check-clock check-rules
+.PHONY: checks check-reset check-reset-netlist check-scan check-clock check-rules check-supplies
 
-checks: check-reset check-reset-netlist check-scan check-clock check-rules
+checks: check-reset check-reset-netlist check-scan check-clock check-rules check-supplies
 
 check-reset:
 	tclsh $(ROOT)/scripts/reset_xcheck
@@ -161,6 +162,11 @@ check-clock:
 
 check-rules:
 	CHECK_ODB="$(RULE_ODB)" openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) $(ROOT)/scripts/rule_report.tcl
+
+# The supply grid alone, before any signal wire, so that a short between VDD
+# and VSS cannot hide among the shorts of a route.
+check-supplies:
+	openroad -python -no_splash -exit $(ROOT)/scripts/check_supply_shorts.py "$(SUPPLY_ODB)"
 
 # CI: the function checks, the flow through detailed placement with its own
 # stops, sign-off's early checks on the placed database, and the floorplan and
