@@ -17,9 +17,13 @@ the flow has a new power grid, a new scan order and a smaller hold margin. The o
 constraints have not changed. Every figure below will be replaced by the release run's.
 
 ``make views`` writes the hand-off views into build/views: GDS, LEF abstract, netlists with and without supply
-pins, SPEF and a Liberty timing model for the slow and the fast corner, and the SDC of both modes. The views that
-exist were written from route-split's database, so they carry its one-pass route and its earlier power grid (see
-Supply pins). The kit has no GDS for the fakeregfile macros, so their cells are empty in the block's GDS.
+pins, SPEF and a Liberty timing model for each of the slow, typical and fast corners, and the SDC of both modes.
+The views that exist were written from route-split's database, so they carry its one-pass route and its earlier
+power grid (see Supply pins). The kit has no GDS for the fakeregfile macros, so their cells are empty in the
+block's GDS. ``make check-views`` compares each model with the routed block at the ports. The models match at the
+inputs, but they are optimistic at the outputs, by up to 145 ps for hold at ``mesh_req_ready``, because the model
+writer keeps one clock-to-output arc for the early and the late case. They also carry no derates. Until that is
+mended, the chip should time hold on the block's outputs from the netlist and SPEF rather than from the models.
 
 
 Signal pins

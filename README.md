@@ -11,55 +11,65 @@ port on the 250 MHz fabric clock. The block is built flat in ASAP7 at 800 MHz wi
 The specification is doc/plan.rst (design, derivations, floorplan and clocking) and doc/interface.rst (ports,
 registers, timing, resets, ordering). doc/design_review.rst answers the review findings.
 
-![Routed layout, 226.4 x 141.5 um, run route-split](runs/route-split.png)
+![Placement by unit, 226.4 x 141.5 um, run route-s2](runs/route-s2-units.png)
 
-The picture is the routed database of run route-split (RTL and flow of commit 1d2f0b7, fill of 8699fa4):
-ingress macros in the northeast corner, accounting macros in the southeast corner, the window and selector
-filling the rest. The detailed route behind it had one pass only and is not clean.
+The picture is the clock-tree database of run route-s2 (RTL of commit 659c70f), drawn by scripts/unit_cells.tcl
+and scripts/unit_picture.py: window blue, accounting green, ingress orange, register control purple, selector red,
+macros dark grey (ingress in the northeast corner, accounting in the southeast), ports black on the north, south
+and west edges, and the ctrl_clk trunk from the southwest corner in red.
 
 ## Status
 
-The design is **not signed off**. The RTL of commit 1d2f0b7 has been taken through every stage to GDS once
-(run route-split), and the whole `signoff run signoff/papayo_bwr.toml` has run on that GDS. Global routing
-converges with no overflow, but the detailed router needs about 47 minutes and 42 GB a pass at 12 threads and
-left 32,163 violations after two passes, so the GDS that sign-off judged comes from a single pass, with its
-shorts and spacing errors. signoff/pending lists every miss with its figure.
+The design is **not signed off**. No detailed route is clean yet, so no whole sign-off run has judged the
+present RTL and flow. The last whole `signoff run` ran on run route-split (RTL of 1d2f0b7, one detailed pass) and
+ended `SIGNOFF FAIL papayo_bwr (not signed off): 17 passed; failed: gatesim, structure, crossings, routing, ir,
+drc, lvs, slack, clocks, electrical, goals` (runs/route-split.rst). Since then:
 
-The whole run ended with `SIGNOFF FAIL papayo_bwr (not signed off): 17 passed; failed: gatesim, structure,
-crossings, routing, ir, drc, lvs, slack, clocks, electrical, goals`. structure and crossings failed on the
-configuration and pass with commit 8699fa4, and gatesim failed on a bench fault that commit c016f21 fixes
-(`--only` runs on the same databases); the other misses are the design's and stand in signoff/pending.
+- The RTL fixes the stale last finish (DR-16) and the fabric reset in mid-access (DR-17), and is frozen again at
+  commit 659c70f. The workload now holds a backlog before it measures and issues 51.20 GB/s.
+- The flow redraws the M4 pads of the rail stacks at minimum width (9,600 fewer M4 markers in the first
+  detailed pass), keeps the scan chains by clock gate with an 8 ps hold margin (1,314 hold buffers instead of
+  12,101), builds the scan_en tree ahead of the last repair, buffers the scan_out ports, repairs timing on the
+  global routes again, and has a grid with M9 in pairs and straps over every macro (static drop estimate 1.03%
+  and 1.36%, from 4.22% and 6.22%).
+- Run route-s2 took the frozen RTL through global routing with all of it (setup -0.8 ps, hold +8.0 ps, no
+  overflow) and into detailed routing (runs/route-s2.rst).
+
+The detailed router is the open problem. Its first pass leaves 67,000 to 72,000 markers, mostly M2 end-of-line
+keep-out and shorts at pin access, and each of its first passes takes 47 to 51 minutes and 35 to 38 GB, so a clean
+route does not fit in one working session yet. signoff/pending lists every miss with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -106.7 ps, TNS -59.6 ns, 2,052 of 28,955 endpoints (pick loop), on a route of one detailed pass; -24.9 ps on global routes; -0.2 ps after the tree | route-split, 1d2f0b7 (sign-off, slack) |
-| Hold at FF, 10 ps uncertainty | WNS >= 0 | -13.9 ps at FF (91 endpoints), -6.7 ps at TT (11), scan inputs of the window entries | route-split, 1d2f0b7 (sign-off, slack) |
-| Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions pass in the whole run; the port paths are timed in the slack check, which fails on the pick loop | route-split, 1d2f0b7 |
-| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 364.3 ps insertion (macros 367.3 ps), 70.0 ps flop skew, on the routed database by scripts/clock_report.tcl (insertion not met) | route-split, 1d2f0b7 |
-| SLVT share | at most 35% of cells | 12.7% (scripts/clock_report.tcl on the routed database) | route-split, 1d2f0b7 |
-| Static IR drop per rail, 1.5 mW per macro | 3% | 4.22% VDD, 6.22% VSS by sign-off (not met), worst at the north-east macros | route-split, 1d2f0b7 |
-| Starting utilization | 52% | 51.1% at the start of placement | route-split, 1d2f0b7 |
-| Die aspect | 1.6 | 1.600 (226.368 x 141.480 um) | route-split, 1d2f0b7 |
-| Accept and issue throughput | 51.2 GB/s | 51.20 and 51.19 GB/s (testbench workload) | sign-off bench, 1d2f0b7 |
-| Latency from an empty window | 7 cycles | 7 cycles | sign-off bench, 1d2f0b7 |
-| Size | about 50,000 cells | 100,134 cells synthesized, 115,850 standard cells after the tree and its repair (not met; the locked bar is 150,000 synthesized) | route-split, 1d2f0b7 |
-| Routing on M2 to M7 | no overflow, no violation | global routing: no overflow, 1.28 m of wire; detailed routing: 83,493 violations after pass 0 (the GDS), 32,163 after pass 1 | route-split, 1d2f0b7 |
-| DRC and LVS | no error beyond a stock block's | DRC fails in rule groups beyond a stock block's and LVS finds 3,023 shorts, on the GDS of one detailed pass (not met) | route-split, 8699fa4 |
-| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | 1,672 clock segments off M6/M7, 0 unpadded, 171 shapes on reserved tracks (routed database) | route-split, 1d2f0b7 |
-| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on the final netlist; no control output unknown after reset on the RTL and the final netlist | route-split, 1d2f0b7 |
-| Testbench | pass | 12 of 12 runs (17 cases) on RTL; on the synthesized and final netlists every run failed at 0 ns in the whole run, and after the bench fix of c016f21 `--only gatesim` passes 24 of 24 items (96 runs) | sign-off bench and gatesim, route-split |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.4% lines, 97.4% branches; mutants 29 of 30 and 20 of 20 (one survivor listed) | sign-off, route-split, 8aa2ae8 |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -0.8 ps (TNS -1 ps) on global routes after repair; 0.0 ps after the tree; no routed figure yet. Last sign-off figure: -106.7 ps on route-split's one-pass route | route-s2, 659c70f; route-split, 1d2f0b7 |
+| Hold at FF, 10 ps uncertainty | WNS >= 0 | +8.0 ps on global routes (flow, both corners), 1,314 + 105 hold buffers. Last sign-off figure: -13.9 ps at FF on route-split | route-s2, 659c70f; route-split |
+| Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions passed in route-split's whole run | route-split, 1d2f0b7 |
+| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 366.7 ps tree estimate after the SLVT swap (route-s2); 364.3 ps and 70.0 ps skew on route-split's routed database (insertion not met) | route-s2, route-split |
+| SLVT share | at most 35% of cells | 12.7% on route-split's routed database | route-split, 1d2f0b7 |
+| Static IR drop per rail, 1.5 mW per macro | 3% | 0.76% VDD, 1.02% VSS (flow estimate at the floorplan, route-s2); 1.03% and 1.36% in sign-off's analysis on a placed database (estimate); 4.22% and 6.22% by sign-off on route-split's old grid | route-s2, c08e2af; route-split |
+| Outline | at most 32,027 um2, aspect 1.6 | 226.368 x 141.480 um = 32,027 um2, aspect 1.600 | route-s2 |
+| Starting utilization | 52% | 51.2% at the start of placement (floorplan check 8 of 8 on 3_place.odb) | route-s2, 659c70f |
+| Accept and issue throughput | 51.2 GB/s | 51.20 and 51.20 GB/s (testbench workload, `--only lock,design,bench`) | 6c48099 |
+| Latency from an empty window | 7 cycles | 7 cycles | 6c48099 |
+| Size | about 50,000 cells | 99,811 cells synthesized (not met; the plan corrects its size to about 100,000 at 96 entries) | route-s2, 659c70f |
+| Routing on M2 to M7 | no overflow, no violation | global routing: no overflow, 1.408 m; detailed routing: see runs/route-s2.rst (not clean) | route-s2, 659c70f |
+| DRC and LVS | no error beyond a stock block's | not judged on the present flow; route-split's one-pass GDS failed both (3,023 LVS shorts); the supply grid alone has no short (scripts/check_supply_shorts.py) | route-split; route-s2 |
+| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | route-split's routed database: 1,672, 0, 171; route-s2's global routes: 127 clock guides off M6/M7 | route-split; route-s2 |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on route-s2's tree database (4_cts.odb); the four-state check passes on the RTL of 659c70f | route-s2, 659c70f |
+| Testbench | pass | 12 of 12 runs on the RTL (16 of 16 bench items, `signoff run --only lock,design,bench`), the DR-16 and DR-17 cases included; scan shift passes through all 17 chains on route-s2's tree database | 24e0913 (bench and model), 659c70f (RTL) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.4% branches; mutants 29 of 30 and 20 of 20 (survivor: the MBWU_HI select) | `signoff run --only lock,design,bench,mutants,coverage` on 100e39b |
 
-Figures in the table come from the runs recorded in runs/ (runs/runs.rst has the table of runs, and
-runs/route-split.rst the record of this one).
+Figures in the table come from the runs recorded in runs/ (runs/runs.rst has the table of runs). Figures near the
+macros rest on the fakeregfiles' typical-only Liberty and are estimates.
 
 ## RTL freeze
 
-The RTL was first frozen at commit 4758b3a. Commit 1d2f0b7 changed it after the freeze, for the reason that
-runs/route-frozen.rst gives (the one order over both directions could not be routed): each direction has its
-own order matrix again, and the read and write winners compare by rank. The RTL is frozen again at commit
-1d2f0b7, and the outline, 226.368 by 141.48 um, is fixed with it. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message.
+The RTL was first frozen at commit 4758b3a and again at 1d2f0b7 (runs/route-frozen.rst gives the reason). It
+changed after that freeze for two review findings, each shown by a directed case: DR-16 (a stale last finish read
+as ahead of ``vnow``, case stale_last_finish) and DR-17 (a fabric reset in the middle of a register access, case
+fab_reset_write). The RTL is frozen again at commit 659c70f, with the outline of 226.368 by 141.48 um, now a locked
+goal (die_area_um2 at most 32,027). From there on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
 
 ## Building and testing
 
@@ -69,20 +79,24 @@ Tcl and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make test` | The CI test: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through detailed placement in build/ci-flow (global placement without its timing- and routability-driven passes), then `signoff run --early` on the placed database and the floorplan and scan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish`, `make gds` | Flow stages into build/flow, each database saved; up to the clock tree on 8 threads, routing and finishing on 12 |
 | `CHECK_ODB=DB IMAGE=PNG openroad -no_init -exit scripts/layout_image.tcl` | Picture of a database (cells, macros, wires, pins), as runs/route-split.png |
 | `$PYTHON_EXE scripts/congestion_map.py REPORT W H PNG` | Map of the overflow in a global-route congestion report, as runs/route-frozen-congestion.png |
 | `$PYTHON_EXE scripts/layout_picture.py GDS PNG` | Picture of a GDS by layer; it ran on the GDS of run route-split, where its default layers (M4 to M7) wash out into one colour, so the README shows scripts/layout_image.tcl's picture |
 | `make synth-units` | Cells per unit, with the hierarchy kept |
+| `CHECK_ODB=DB CELLS_OUT=TSV openroad -no_init -exit scripts/unit_cells.tcl`, then `python3 scripts/unit_picture.py TSV PNG` | Placement picture with cells coloured by unit, as runs/route-s2-units.png |
+| `openroad -python -no_splash -exit scripts/check_supply_shorts.py DB` | Any contact between VDD and VSS shapes on any layer, on a database before signal routing |
 | `make check-reset`, `check-scan`, `check-clock`, `check-rules` | The project's own checks (four-state reset, scan shift, clock insertion and skew with the SLVT share, the manufacturability rule report) |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
-| `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and one Liberty model per corner (each in a session of its own), SDC. It ran to the end on the routed database of run route-split (`make views VIEWS_ODB=build/flow/6_final.odb`, after the Makefile's gds target was made to write 6_final.sdc), so the views exist, but they carry the one-pass route's shorts and detours |
+| `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and one Liberty model for each of SS, TT and FF (each in a session of its own), SDC, and a note of what rests on estimates |
+| `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and each model's port setup and hold within 5 ps. On route-split's views it fails 7 of 10 items (signoff/pending, check_views) |
 
-`make test` on the RTL of 4758b3a took 77 minutes (4,602 s) in CI at commit 21e88ad, well over the 20 minutes CI
-aims at. The smaller netlist of 1d2f0b7 synthesizes in about 18 minutes and floorplans and places in about 21 on eight threads
-here, and its CI time has not been measured. Coverage is in CI through `signoff run --only ...,coverage`, with no
-exclusions.
+`make test` took 77 minutes (4,602 s) in CI at commit 21e88ad, against the 20 minutes CI aims at, and 52
+minutes (3,107 s) at the landing of route-split. Global placement took 16 of the flow's 40 minutes, nearly all in
+its timing- and routability-driven passes, which CI now leaves out, and the function checks run beside the flow.
+The CI time of that change has not been measured yet. Coverage is in CI through `signoff run --only
+...,coverage`, with no exclusions.
 
 The SDCs source /opt/signoff/sdc.tcl, the sign-off tool's procedure that sets port budgets against the built
 clock tree, so a user of the constraints needs that file too.
@@ -93,7 +107,7 @@ clock tree, so a user of the constraints needs that file too.
 |---|---|
 | rtl/ | Verilog, one module per file; rtl/macros/ holds the project's models of the fakeregfile macros |
 | model/ | The cycle-level reference model the testbench compares against |
-| tb/ | The self-checking testbench (twelve runs, sixteen cases) |
+| tb/ | The self-checking testbench (twelve runs) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | ORFS configuration and hook scripts (floorplan, power grid, scan, padding, clock tree, routing) |
 | scripts/ | The project's own checks |
@@ -104,29 +118,28 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
-- The detailed router cannot clean the route in a session: a pass takes about 47 minutes and up to 42 GB at 12
-  threads on the 47 GB machine, and two passes left 32,163 violations, most at M2 pin access and M4 spacing. The
-  GDS that sign-off judged comes from one pass, so its DRC, LVS (3,023 shorts), timing and drop figures rest on a
-  route with shorts and detours.
-- The pick loop met on global routes but misses by 106.7 ps on the one-pass route, where the winner's fan-out to
-  the gather grew.
+- The detailed router cannot clean the route in a session. Its first pass leaves 67,000 to 72,000 markers, most
+  of them M2 end-of-line keep-out and shorts at pin access, and each early pass takes 47 to 51 minutes and 35 to
+  38 GB, whatever the thread count. Neither the M4 pad fix nor 10,700 fewer hold buffers changed the M2 count.
+- The last sign-off figures for DRC, LVS, routing, slack, clocks and electrical rules come from route-split's
+  one-pass route and an earlier flow; the present flow's fixes for the scan_en slew, the scan_out port buffers,
+  hold and the drop have not been judged by sign-off.
+- Clock insertion is 364.3 ps on route-split's routed database and 366.7 ps in route-s2's tree estimate,
+  against 350 ps; skew is met.
+- Clock nets behind the clock gates' clones and fab_clk near its pin leave M6 and M7 (127 guides in route-s2's
+  global routes).
 - Across directions, virtual-time order holds only to within the behind flag (doc/plan.rst, Selection and
   levels): a write with an earlier finish time can follow reads with later ones until ``vnow`` passes it.
-- Hold misses by 13.9 ps at FF on scan inputs, and the repair after the tree could not close it (RSZ-0064).
-- Clock insertion is 364.3 ps against 350 ps on the routed database; skew (70.0 ps) is met.
-- Static drop is 4.22% on VDD and 6.22% on VSS against 3%, worst at the north-east macros.
-- The scan_en tree is built after the last repair, and its group nets break the slew limit (1.056 ns).
-- The 17 scan_out ports are driven by logic with no port buffer.
-- Clock wires behind the clock gates leave M6 and M7 (1,672 segments), and 171 route shapes lie on reserved
-  M5 and M6 tracks.
-- Every gate-level run of the bench failed at 0 ns in the whole sign-off run, because the bench checked outputs
-  before the reset had taken effect on netlists whose flops start random or at one. The fix (c016f21) passes
-  `--only gatesim`, but not yet inside a whole run, and it leaves the outputs unchecked for the three cycles
-  after each reset falls.
+- The DR-17 case (fab_reset_write) passes on the RTL before the fix as well, because the hazard needs a
+  synchronizer to resolve a cycle late, which a simulation without delays never does.
+- The Liberty models of `make views` are optimistic at the outputs (hold by up to 145 ps, since the writer keeps
+  one clock-to-output arc), and carry no derates; `make check-views` fails on it.
+- One mutant survives: the MBWU_HI read select, since no run takes a monitor past 2^32 counts and the
+  controller's reset clears every monitor word.
+- Gate-level runs skip the outputs for three cycles after each reset falls, and the fix of the gate-level
+  bench has passed `--only gatesim` but no whole run yet.
 - The pair_order case no longer parks demoted entries of partition 63 under full rounds, so level 0 under full
   rounds is not exercised there.
-- One mutant survives: the MBWU_HI read select (no short run takes a monitor past 2^32 counts, and the monitors
-  cannot be written).
 - scripts/check_floorplan.tcl reads a placed database. Run on 6_final.odb, its padding and scan items fail, since
   fillers take every free site and hold buffers sit in the chains.
 - improve_placement is off (ENABLE_DPO = 0), since it broke the padding rule on two cells.
