@@ -127,3 +127,33 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 83,493 after pass 0, 32,163 after pass 1 (router); 3,023 shorts (sign-off lvs)
      - 17,518 (after detailed routing, 58% without fill)
      - route-split.rst
+   * - route-pads x1b
+     - 1d2f0b7 (tree of route-split), eef307f
+     - detailed routing, first pass
+     - -18.3 (global routes)
+     - -2.09 (global routes)
+     - -14.5 (global routes)
+     - 0
+     - 66,931 after pass 0 (router)
+     - \-
+     - route-pads.rst
+   * - route-pads x2
+     - 1d2f0b7, eef307f
+     - detailed routing, first pass
+     - -1.8 (after the tree), -175.9 (global routes, no repair there)
+     - -0.004, -82.4
+     - +7.8 (after the tree), -7.2 (global routes)
+     - 172
+     - 71,909 after pass 0 (router)
+     - \-
+     - route-pads.rst
+   * - route-s2
+     - 659c70f (RTL), flow of this record
+     - detailed routing, two passes (saved)
+     - 0.0 (after the tree), -0.8 (global routes, after repair)
+     - 0, -0.001
+     - +7.9 (after the tree), +8.0 (global routes)
+     - 0
+     - 78,263 after pass 0, 30,561 after pass 1 (router)
+     - \-
+     - route-s2.rst

@@ -1,5 +1,5 @@
 # Picture of a database: cells, macros and pins, without the supply grid
-# usage: CHECK_ODB=<database> IMAGE=<png> openroad -no_init -exit scripts/layout_image.tcl
+# usage: CHECK_ODB=<database> IMAGE=<png> [IMAGE_WIDTH=<pixels>] openroad -no_init -exit scripts/layout_image.tcl
 
 foreach name {CHECK_ODB IMAGE} {
     if {![info exists ::env($name)]} {
@@ -12,5 +12,6 @@ if {![file exists $::env(CHECK_ODB)]} {
     exit 1
 }
 read_db $::env(CHECK_ODB)
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
 puts "layout_image: $::env(IMAGE) from [file tail $::env(CHECK_ODB)]"
