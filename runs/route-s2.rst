@@ -133,8 +133,8 @@ is left.
 
 .. figure:: route-s2.png
 
-   The route of two passes (5_2_route.odb), drawn by scripts/layout_image.tcl at 480 pixels: M6 (pink) carries the
-   long horizontal runs over the window, M5 and M7 the vertical ones.
+   The route of two passes (5_2_route.odb), drawn by scripts/layout_image.tcl at 480 pixels, with the supply nets
+   left out.
 
 Not run
 -------
