@@ -33,10 +33,10 @@ drc, lvs, slack, clocks, electrical, goals` (runs/route-split.rst). Since then:
   global routes again, and has a grid with M9 in pairs and straps over every macro (static drop estimate 1.03%
   and 1.36%, from 4.22% and 6.22%).
 - Run route-s2 took the frozen RTL through global routing with all of it (setup -0.8 ps, hold +8.0 ps, no
-  overflow) and into detailed routing (runs/route-s2.rst).
+  overflow) and two detailed passes, which left 78,263 and then 30,561 markers (runs/route-s2.rst).
 
-The detailed router is the open problem. Its first pass leaves 67,000 to 72,000 markers, mostly M2 end-of-line
-keep-out and shorts at pin access, and each of its first passes takes 47 to 51 minutes and 35 to 38 GB, so a clean
+The detailed router is the open problem. Its first pass leaves 67,000 to 78,000 markers, mostly M2 end-of-line
+keep-out and shorts at pin access, and each of its first passes takes 38 to 51 minutes and up to 43 GB, so a clean
 route does not fit in one working session yet. signoff/pending lists every miss with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
@@ -52,7 +52,7 @@ route does not fit in one working session yet. signoff/pending lists every miss 
 | Accept and issue throughput | 51.2 GB/s | 51.20 and 51.20 GB/s (testbench workload, `--only lock,design,bench`) | 6c48099 |
 | Latency from an empty window | 7 cycles | 7 cycles | 6c48099 |
 | Size | about 50,000 cells | 99,811 cells synthesized (not met; the plan corrects its size to about 100,000 at 96 entries) | route-s2, 659c70f |
-| Routing on M2 to M7 | no overflow, no violation | global routing: no overflow, 1.408 m; detailed routing: see runs/route-s2.rst (not clean) | route-s2, 659c70f |
+| Routing on M2 to M7 | no overflow, no violation | global routing: no overflow, 1.408 m; detailed routing: 78,263 markers after pass 0, 30,561 after pass 1 (not clean) | route-s2, 659c70f |
 | DRC and LVS | no error beyond a stock block's | not judged on the present flow; route-split's one-pass GDS failed both (3,023 LVS shorts); the supply grid alone has no short (scripts/check_supply_shorts.py) | route-split; route-s2 |
 | Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | route-split's routed database: 1,672, 0, 171; route-s2's global routes: 127 clock guides off M6/M7 | route-split; route-s2 |
 | Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on route-s2's tree database (4_cts.odb); the four-state check passes on the RTL of 659c70f | route-s2, 659c70f |
@@ -118,9 +118,9 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
-- The detailed router cannot clean the route in a session. Its first pass leaves 67,000 to 72,000 markers, most
-  of them M2 end-of-line keep-out and shorts at pin access, and each early pass takes 47 to 51 minutes and 35 to
-  38 GB, whatever the thread count. Neither the M4 pad fix nor 10,700 fewer hold buffers changed the M2 count.
+- The detailed router cannot clean the route in a session. Its first pass leaves 67,000 to 78,000 markers, most
+  of them M2 end-of-line keep-out and shorts at pin access, and each early pass takes 38 to 51 minutes and 35 to
+  43 GB, whatever the thread count. Neither the M4 pad fix nor 10,700 fewer hold buffers changed the M2 count.
 - The last sign-off figures for DRC, LVS, routing, slack, clocks and electrical rules come from route-split's
   one-pass route and an earlier flow; the present flow's fixes for the scan_en slew, the scan_out port buffers,
   hold and the drop have not been judged by sign-off.
