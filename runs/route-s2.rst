@@ -131,6 +131,21 @@ The second pass cut the count to 0.39 of the first, as in route-split. The route
 (5_2_route.odb of the build folder). M2 end-of-line keep-out (7,806) and M4 end-of-line keep-out (4,415) lead what
 is left.
 
+Going on from the saved route
+-----------------------------
+
+``detailed_route -droute_end_iter 0`` was run once more on the saved route of two passes, at 12 threads, to see
+whether the router carries on from it::
+
+    continue: 104313 nets with wires before the router
+    [INFO DRT-0199]   Number of violations = 29761.
+    [INFO DRT-0267] cpu time = 03:55:15, elapsed time = 00:22:37, memory = 36637.14 (MB), peak = 40489.97 (MB)
+
+It kept the wires and began its schedule again at pass 0. The count per layer came out the same as after the second
+pass, less about 800 recheck markers, so a run that starts from a saved route does not by itself carry on the
+work of the later passes. The next route has to run its passes in one go, or start the router at a later pass,
+which was not tried.
+
 .. figure:: route-s2.png
 
    The route of two passes (5_2_route.odb), drawn by scripts/layout_image.tcl at 480 pixels, with the supply nets
