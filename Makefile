@@ -194,8 +194,11 @@ test-placed: test-flow
 	$(MAKE) test-early
 	$(MAKE) test-floorplan
 
+# The flow's own make runs serially: the stock Makefile makes 2_1_floorplan.sdc
+# only as a side product of 2_1_floorplan.odb, so a parallel make inherited from
+# `make -j 2 test` stops with 'No rule to make target .../2_1_floorplan.sdc'.
 test-flow:
-	$(MAKE) place FLOW_DIR=$(CI_FLOW_DIR) PLACE_ARGS="$(CI_PLACE_ARGS)"
+	$(MAKE) -j1 place FLOW_DIR=$(CI_FLOW_DIR) PLACE_ARGS="$(CI_PLACE_ARGS)"
 
 test-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DIR)/3_place.odb -j $(CI_THREADS) --out build/signoff/ci-early
