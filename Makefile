@@ -12,8 +12,11 @@ NUM_CORES   := 8
 ROUTE_CORES := 12
 
 # The platform assigns DONT_USE_CELLS after the design configuration, so it is
-# set here. DFFHQx4 has no scan twin and must never be mapped.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# set here. DFFHQx4 has no scan twin and must never be mapped. AO221x1 and
+# AO221x2 have their five inputs on adjacent M1 tracks, 94 nm tall, and the
+# detailed router left 2.5 markers on each of them in a sample of the window
+# (runs/route-s3.rst), two fifths of all markers there.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* AO221x1_ASAP7_75t_* AO221x2_ASAP7_75t_*
 
 # Fill is filler cells only, because decap cells placed after routing can
 # break spacing to the wires. The platform appends its decap cells to any
@@ -37,7 +40,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) $(ORFS_ARGS) \
 	REPORTS_DIR=$(FLOW_DIR)/reports \
 	OBJECTS_DIR=$(FLOW_DIR)/objects
 
-.PHONY: synth synth-units floorplan place cts grt route finish gds ci-flow clean-flow
+.PHONY: synth synth-units floorplan place cts grt route eco finish gds ci-flow clean-flow
 
 # flow stages, each database saved in build/flow
 synth:
@@ -60,13 +63,26 @@ route:
 	$(ORFS) cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-finish:
-	$(ORFS) cts
+finish: eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
-# The stock gds target leaves out 6_final.sdc, which the views need.
-gds:
+# One timing ECO round on the detailed route. The stamp is newer than
+# 5_2_route.odb only after a round that ended, so the round runs again after
+# a new detailed route or a failed round, and never twice on its own output.
+ECO_DONE := $(FLOW_DIR)/5_2_route.eco_done
+
+eco:
 	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) 5_2_route
+	$(MAKE) -f $(ROOT)/Makefile --no-print-directory $(ECO_DONE)
+
+$(ECO_DONE): $(FLOW_DIR)/5_2_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $@
+
+# The stock gds target leaves out 6_final.sdc, which the views need. Fill and
+# every later stage read 5_2_route.odb, so they start from the ECO round.
+gds: eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds $(FLOW_DIR)/6_final.sdc
 
 # hand-off views in build/views, from the final database unless VIEWS_ODB

@@ -95,7 +95,11 @@ Tcl and GNU make.
 `make test` took 77 minutes (4,602 s) in CI at commit 21e88ad, against the 20 minutes CI aims at, and 52
 minutes (3,107 s) at the landing of route-split. Global placement took 16 of the flow's 40 minutes, nearly all in
 its timing- and routability-driven passes, which CI now leaves out, and the function checks run beside the flow.
-The CI time of that change has not been measured yet. Coverage is in CI through `signoff run --only
+The first CI run of that change stopped after 554 s, because the flow's own make ran in parallel under
+`make -j 2` and found no rule for 2_1_floorplan.sdc; test-flow now runs it serially. A clean clone of commit
+284886d then passed `make test` in 52 minutes (3,128 s) on this machine, with a flow run and a synthesis beside
+it, so the time in CI alone has not been measured. The function checks took 12 minutes of it and the flow
+through detailed placement the rest. Coverage is in CI through `signoff run --only
 ...,coverage`, with no exclusions.
 
 The SDCs source /opt/signoff/sdc.tcl, the sign-off tool's procedure that sets port budgets against the built
