@@ -157,3 +157,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 78,263 after pass 0, 30,561 after pass 1 (router)
      - \-
      - route-s2.rst
+   * - route-s3
+     - 18a8900 (AO221 not used; RTL 659c70f)
+     - detailed routing, first pass (stopped in its second)
+     - -0.3 (after the tree), -75.0 (global routes, repair stopped), -217.8 (global routes without repair)
+     - 0, -34.4, -34.3
+     - +7.9 (after the tree), -6.3 (global routes without repair)
+     - 1 (first run, before its repair), 232 (second run)
+     - 67,157 after pass 0 (router)
+     - 14,485 (synthesis)
+     - route-s3.rst

@@ -34,28 +34,39 @@ drc, lvs, slack, clocks, electrical, goals` (runs/route-split.rst). Since then:
   and 1.36%, from 4.22% and 6.22%).
 - Run route-s2 took the frozen RTL through global routing with all of it (setup -0.8 ps, hold +8.0 ps, no
   overflow) and two detailed passes, which left 78,263 and then 30,561 markers (runs/route-s2.rst).
+- Routing windows of 40 by 40 um alone (scripts/route_sample.tcl) showed where the first pass's markers come
+  from: AO221x1, whose five inputs are short pins on adjacent M1 columns, carried 2.5 markers a cell and two
+  fifths of all markers, while the padding, the reserved-track obstructions and the M2 rails changed nothing.
+  AO221x1 and AO221x2 are no longer used (commit 18a8900), and M2 end-of-line keep-out in the window fell from
+  1,452 to 711 (runs/route-s3.rst).
+- Run route-s3 took that netlist (102,068 cells) through the tree (setup -0.3 ps, hold +7.9 ps) and global
+  routing, where the repair went from -165.6 ps to -75.0 ps on the pick loop and stopped converging; it was
+  stopped, and the router ran on the unrepaired global routes to measure the first passes
+  (67,157 markers after the first pass, against 78,263 in route-s2, in 48.7 minutes and 38.5 GB).
+- The flow has a scripted timing ECO stage on the detailed route (flow/eco.tcl, `make eco`), run only on a
+  stock design so far.
 
-The detailed router is the open problem. Its first pass leaves 67,000 to 78,000 markers, mostly M2 end-of-line
-keep-out and shorts at pin access, and each of its first passes takes 38 to 51 minutes and up to 43 GB, so a clean
-route does not fit in one working session yet. signoff/pending lists every miss with its figure.
+The detailed router is the open problem, now together with setup on the global routes of the netlist without
+AO221. Each early pass takes about 40 minutes and 35 to 43 GB, so a clean route with the fill, the GDS and a whole
+sign-off run does not fit in one working session yet. signoff/pending lists every miss with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -0.8 ps (TNS -1 ps) on global routes after repair; 0.0 ps after the tree; no routed figure yet. Last sign-off figure: -106.7 ps on route-split's one-pass route | route-s2, 659c70f; route-split, 1d2f0b7 |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | route-s3 (AO221 not used): -0.3 ps after the tree, -75.0 ps on global routes when its repair was stopped; route-s2: -0.8 ps on global routes after repair. No routed figure yet. Last sign-off figure: -106.7 ps on route-split's one-pass route | route-s3, 18a8900; route-s2, 659c70f; route-split, 1d2f0b7 |
 | Hold at FF, 10 ps uncertainty | WNS >= 0 | +8.0 ps on global routes (flow, both corners), 1,314 + 105 hold buffers. Last sign-off figure: -13.9 ps at FF on route-split | route-s2, 659c70f; route-split |
 | Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions passed in route-split's whole run | route-split, 1d2f0b7 |
-| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 366.7 ps tree estimate after the SLVT swap (route-s2); 364.3 ps and 70.0 ps skew on route-split's routed database (insertion not met) | route-s2, route-split |
+| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 368.8 ps tree estimate after the SLVT swap (route-s3), 366.7 ps (route-s2); 364.3 ps and 70.0 ps skew on route-split's routed database (insertion not met) | route-s3, route-s2, route-split |
 | SLVT share | at most 35% of cells | 12.7% on route-split's routed database | route-split, 1d2f0b7 |
 | Static IR drop per rail, 1.5 mW per macro | 3% | 0.76% VDD, 1.02% VSS (flow estimate at the floorplan, route-s2); 1.03% and 1.36% in sign-off's analysis on a placed database (estimate); 4.22% and 6.22% by sign-off on route-split's old grid | route-s2, c08e2af; route-split |
 | Outline | at most 32,027 um2, aspect 1.6 | 226.368 x 141.480 um = 32,027 um2, aspect 1.600 | route-s2 |
-| Starting utilization | 52% | 51.2% at the start of placement (floorplan check 8 of 8 on 3_place.odb) | route-s2, 659c70f |
+| Starting utilization | 52% | 51.6% at the start of placement (route-s3); 51.2% with AO221 (route-s2, floorplan check 8 of 8 on 3_place.odb) | route-s3, 18a8900; route-s2, 659c70f |
 | Accept and issue throughput | 51.2 GB/s | 51.20 and 51.20 GB/s (testbench workload, `--only lock,design,bench`) | 6c48099 |
 | Latency from an empty window | 7 cycles | 7 cycles | 6c48099 |
-| Size | about 50,000 cells | 99,811 cells synthesized (not met; the plan corrects its size to about 100,000 at 96 entries) | route-s2, 659c70f |
-| Routing on M2 to M7 | no overflow, no violation | global routing: no overflow, 1.408 m; detailed routing: 78,263 markers after pass 0, 30,561 after pass 1 (not clean) | route-s2, 659c70f |
+| Size | about 50,000 cells | 102,068 cells synthesized with AO221 not used, 99,811 before (not met; the plan corrects its size to about 100,000 at 96 entries) | route-s3, 18a8900; route-s2, 659c70f |
+| Routing on M2 to M7 | no overflow, no violation | route-s3: 232 gcells of global-route overflow without the repair (207 on M6), 67,157 markers after the first detailed pass; route-s2: no overflow, 78,263 and 30,561 markers after passes 0 and 1 (not clean) | route-s3, 18a8900; route-s2, 659c70f |
 | DRC and LVS | no error beyond a stock block's | not judged on the present flow; route-split's one-pass GDS failed both (3,023 LVS shorts); the supply grid alone has no short (scripts/check_supply_shorts.py) | route-split; route-s2 |
-| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | route-split's routed database: 1,672, 0, 171; route-s2's global routes: 127 clock guides off M6/M7 | route-split; route-s2 |
-| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on route-s2's tree database (4_cts.odb); the four-state check passes on the RTL of 659c70f | route-s2, 659c70f |
+| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | route-split's routed database: 1,672, 0, 171; route-s3's global routes: no clock guide off M6/M7 (route-s2: 127) | route-split; route-s3 |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on route-s3's tree database (4_cts.odb); the four-state check passes on the RTL of 659c70f | route-s3, 18a8900; 659c70f |
 | Testbench | pass | 12 of 12 runs on the RTL (16 of 16 bench items, `signoff run --only lock,design,bench`), the DR-16 and DR-17 cases included; scan shift passes through all 17 chains on route-s2's tree database | 24e0913 (bench and model), 659c70f (RTL) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.4% branches; mutants 29 of 30 and 20 of 20 (survivor: the MBWU_HI select) | `signoff run --only lock,design,bench,mutants,coverage` on 100e39b |
 
@@ -88,6 +99,8 @@ Tcl and GNU make.
 | `CHECK_ODB=DB CELLS_OUT=TSV openroad -no_init -exit scripts/unit_cells.tcl`, then `python3 scripts/unit_picture.py TSV PNG` | Placement picture with cells coloured by unit, as runs/route-s2-units.png |
 | `openroad -python -no_splash -exit scripts/check_supply_shorts.py DB` | Any contact between VDD and VSS shapes on any layer, on a database before signal routing |
 | `make check-reset`, `check-scan`, `check-clock`, `check-rules` | The project's own checks (four-state reset, scan shift, clock insertion and skew with the SLVT share, the manufacturability rule report) |
+| `make eco` | The timing ECO round on the detailed route (flow/eco.tcl): extraction, and where setup or hold fails, repair, legalization of the changed cells and a route of the changed nets; `make gds` and `make finish` run it first |
+| `SAMPLE_ODB=DB SAMPLE_BOX="x0 y0 x1 y1" SAMPLE_OUT=DIR openroad -no_init -exit scripts/route_sample.tcl` | Global and detailed route of one window of a placed database, with optional changes in SAMPLE_VARIANT; `MARK_ODB=DIR/sample.odb MARK_RPT=DIR/drc.rpt openroad -no_init -exit scripts/route_marker_cells.tcl` counts its markers by master |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and one Liberty model for each of SS, TT and FF (each in a session of its own), SDC, and a note of what rests on estimates |
 | `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and each model's port setup and hold within 5 ps. On route-split's views it fails 7 of 10 items (signoff/pending, check_views) |
@@ -124,7 +137,8 @@ clock tree, so a user of the constraints needs that file too.
 
 - The detailed router cannot clean the route in a session. Its first pass leaves 67,000 to 78,000 markers, most
   of them M2 end-of-line keep-out and shorts at pin access, and each early pass takes 38 to 51 minutes and 35 to
-  43 GB, whatever the thread count. Neither the M4 pad fix nor 10,700 fewer hold buffers changed the M2 count.
+  43 GB, whatever the thread count. Neither the M4 pad fix nor 10,700 fewer hold buffers changed the M2 count;
+  taking AO221 out of use took 26% of it (route-s3).
 - The last sign-off figures for DRC, LVS, routing, slack, clocks and electrical rules come from route-split's
   one-pass route and an earlier flow; the present flow's fixes for the scan_en slew, the scan_out port buffers,
   hold and the drop have not been judged by sign-off.
@@ -139,7 +153,10 @@ clock tree, so a user of the constraints needs that file too.
 - The Liberty models of `make views` are optimistic at the outputs (hold by up to 145 ps, since the writer keeps
   one clock-to-output arc), and carry no derates; `make check-views` fails on it.
 - One mutant survives: the MBWU_HI read select, since no run takes a monitor past 2^32 counts and the
-  controller's reset clears every monitor word.
+  controller's reset clears every monitor word. A case that loads a monitor word near 2^32 into the counter
+  macro's model catches it, but then the bench reaches inside the design, which sign-off's design check
+  fails, so that case is not in the bench.
+- Without AO221 the repair on the global routes did not close the pick loop (-75.0 ps in route-s3).
 - Gate-level runs skip the outputs for three cycles after each reset falls, and the fix of the gate-level
   bench has passed `--only gatesim` but no whole run yet.
 - The pair_order case no longer parks demoted entries of partition 63 under full rounds, so level 0 under full
