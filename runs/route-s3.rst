@@ -162,6 +162,13 @@ VDD-to-VSS contact in the grid on 3_place.odb (scripts/check_supply_shorts.py), 
 scripts/clock_report.tcl (placement parasitics) ctrl_clk skew 67.2 ps and SLVT 13.0%, with flop insertion
 423.8 ps against the tree step's own 368.8 ps estimate.
 
+.. figure:: route-s3-units.png
+
+   The tree database (4_cts.odb) by unit, drawn by scripts/unit_cells.tcl and scripts/unit_picture.py in the
+   colours of runs/route-s2.rst: window blue, accounting green, ingress orange, register control purple,
+   selector red, macros dark grey, the ctrl_clk trunk buffers red. The selector's named flops sit between the
+   window's two halves, east of the root point.
+
 Global routing left one gcell of overflow on M4 (1.391 m of wire, M2 at 61.2%). The repair on the global routes
 started from -165.6 ps at the pick loop and the window's read entries and, after 1,510 of its passes, stood at
 -75.0 ps (TNS -34.4 ns), moving less than a picosecond in 400 passes. It was stopped there, 60 minutes into the
