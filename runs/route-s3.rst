@@ -229,8 +229,44 @@ The router ran at 12 threads on the unrepaired global routes::
      - 48.7 min
      - 38.5 GB
 
-On the whole block the change took 14% of the markers and 26% of the M2 end-of-line keep-out, less than in the
-window (33% and 51%). What remains is spread over OA211x2, the scan flops and the other multi-input cells, and
+The second pass brought it to 22,288, against route-s2's 30,561 after its second pass::
+
+    [INFO DRT-0199]   Number of violations = 22288.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    746      0    359      0     41      0     48      0
+    EOL                  0   1063      0    606      0    771      0     94      0     30      0      3
+    Metal Spacing      252    470      0   1330      0    836      0     67      0     23      0      3
+    Recheck             16    378      0    290      0     41      0      0      0      0      0      0
+    Short                0   1621    100   1054     14    992     26    124      4     48      0      0
+    eolKeepOut           0   4389      0   2070      0   3763      0    462      0    144      0      9
+    [INFO DRT-0267] cpu time = 07:55:33, elapsed time = 00:42:53, memory = 36540.26 (MB), peak = 42239.65 (MB)
+
+The run was stopped in its third pass, to land its records within the session. The router writes nothing until
+it ends, so no routed database remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - After pass 0
+     - After pass 1
+     - Ratio
+     - M2 end-of-line keep-out after pass 1
+   * - route-s2
+     - 78,263
+     - 30,561
+     - 0.39
+     - 7,806
+   * - route-s3
+     - 67,157
+     - 22,288
+     - 0.33
+     - 4,389
+
+On the whole block the change took 14% of the first pass's markers and 26% of its M2 end-of-line keep-out, less
+than in the window (33% and 51%), and 27% of the markers after the second pass, with M2 end-of-line keep-out
+almost halved. What remains is spread over OA211x2, the scan flops and the other multi-input cells, and
 the pass did not get faster or smaller. Taking AO221 out is not enough for a route within a session, and it
 cost setup on the global routes, so whether to keep it is open (see below).
 
@@ -241,7 +277,8 @@ What this run leaves open
   comparison of the two netlists' pick loops before placement was started and stopped, since its two timing
   sessions took 7 GB each beside the router. Keeping AO221 only on the pick loop's critical cones, or keeping
   the selector's cells together, are the next candidates.
-* Routing: the first pass is still 67,000 markers and 49 minutes. The window samples point at the pin layouts
+* Routing: the first pass is still 67,000 markers and 49 minutes, the second 22,000 and 43 minutes, at up to
+  42 GB. The window samples point at the pin layouts
   of OA211x2 (0.9 markers a cell, 7,809 cells) and SDFHx1 (0.5, 13,974 cells) next.
 * The clock nets held to M6 and M7 overflow M6 in 207 gcells.
 * No fill, GDS, ECO or sign-off check ran on this run.

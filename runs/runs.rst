@@ -159,11 +159,11 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - route-s2.rst
    * - route-s3
      - 18a8900 (AO221 not used; RTL 659c70f)
-     - detailed routing, first pass (stopped in its second)
+     - detailed routing, two passes (stopped in the third)
      - -0.3 (after the tree), -75.0 (global routes, repair stopped), -217.8 (global routes without repair)
      - 0, -34.4, -34.3
      - +7.9 (after the tree), -6.3 (global routes without repair)
      - 1 (first run, before its repair), 232 (second run)
-     - 67,157 after pass 0 (router)
+     - 67,157 after pass 0, 22,288 after pass 1 (router)
      - 14,485 (synthesis)
      - route-s3.rst

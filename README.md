@@ -42,7 +42,8 @@ drc, lvs, slack, clocks, electrical, goals` (runs/route-split.rst). Since then:
 - Run route-s3 took that netlist (102,068 cells) through the tree (setup -0.3 ps, hold +7.9 ps) and global
   routing, where the repair went from -165.6 ps to -75.0 ps on the pick loop and stopped converging; it was
   stopped, and the router ran on the unrepaired global routes to measure the first passes
-  (67,157 markers after the first pass, against 78,263 in route-s2, in 48.7 minutes and 38.5 GB).
+  (67,157 markers after the first pass and 22,288 after the second, against 78,263 and 30,561 in route-s2, at
+  49 and 43 minutes a pass and up to 42 GB).
 - The flow has a scripted timing ECO stage on the detailed route (flow/eco.tcl, `make eco`), run only on a
   stock design so far.
 
@@ -63,7 +64,7 @@ sign-off run does not fit in one working session yet. signoff/pending lists ever
 | Accept and issue throughput | 51.2 GB/s | 51.20 and 51.20 GB/s (testbench workload, `--only lock,design,bench`) | 6c48099 |
 | Latency from an empty window | 7 cycles | 7 cycles | 6c48099 |
 | Size | about 50,000 cells | 102,068 cells synthesized with AO221 not used, 99,811 before (not met; the plan corrects its size to about 100,000 at 96 entries) | route-s3, 18a8900; route-s2, 659c70f |
-| Routing on M2 to M7 | no overflow, no violation | route-s3: 232 gcells of global-route overflow without the repair (207 on M6), 67,157 markers after the first detailed pass; route-s2: no overflow, 78,263 and 30,561 markers after passes 0 and 1 (not clean) | route-s3, 18a8900; route-s2, 659c70f |
+| Routing on M2 to M7 | no overflow, no violation | route-s3: 232 gcells of global-route overflow without the repair (207 on M6), 67,157 and 22,288 markers after detailed passes 0 and 1; route-s2: no overflow, 78,263 and 30,561 markers after passes 0 and 1 (not clean) | route-s3, 18a8900; route-s2, 659c70f |
 | DRC and LVS | no error beyond a stock block's | not judged on the present flow; route-split's one-pass GDS failed both (3,023 LVS shorts); the supply grid alone has no short (scripts/check_supply_shorts.py) | route-split; route-s2 |
 | Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | route-split's routed database: 1,672, 0, 171; route-s3's global routes: no clock guide off M6/M7 (route-s2: 127) | route-split; route-s3 |
 | Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on route-s3's tree database (4_cts.odb); the four-state check passes on the RTL of 659c70f | route-s3, 18a8900; 659c70f |
@@ -138,7 +139,7 @@ clock tree, so a user of the constraints needs that file too.
 - The detailed router cannot clean the route in a session. Its first pass leaves 67,000 to 78,000 markers, most
   of them M2 end-of-line keep-out and shorts at pin access, and each early pass takes 38 to 51 minutes and 35 to
   43 GB, whatever the thread count. Neither the M4 pad fix nor 10,700 fewer hold buffers changed the M2 count;
-  taking AO221 out of use took 26% of it (route-s3).
+  taking AO221 out of use took 26% of it after the first pass and 44% after the second (route-s3).
 - The last sign-off figures for DRC, LVS, routing, slack, clocks and electrical rules come from route-split's
   one-pass route and an earlier flow; the present flow's fixes for the scan_en slew, the scan_out port buffers,
   hold and the drop have not been judged by sign-off.
