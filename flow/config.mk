@@ -64,7 +64,12 @@ export PLACE_DENSITY                    = 0.62
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_SCRIPTS)/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/padding.tcl
+# Ahead of legalization, AO221 cells whose slack is at least
+# DECOMPOSE_KEEP_SLACK are split into two AO21 cells each (flow/decompose.tcl),
+# then the wide cells are padded. The split has nothing to do while the
+# Makefile keeps AO221 out of synthesis.
+export PRE_DETAIL_PLACE_TCL             = $(FLOW_SCRIPTS)/pre_detail_place.tcl
+export DECOMPOSE_KEEP_SLACK             = 50
 export POST_DETAIL_PLACE_TCL            = $(FLOW_SCRIPTS)/report_place.tcl
 
 # The placement improver after legalization left two cells inside the padding
@@ -99,6 +104,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # verdict.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+# The detailed route is saved after each pass (flow/pre_detail_route.tcl): a
+# pass takes up to 49 minutes here, and a stopped run keeps its last pass.
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 
 # Timing is repaired again on the global routes. The placement estimate after

@@ -105,7 +105,10 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_timing_helper -setup
+# The setup repair is capped in passes, because on the global routes of
+# route-s3 it moved less than a picosecond in its last 400 of 1,510 passes.
+set setup_passes [expr {[env_var_exists_and_non_empty ECO_SETUP_MAX_PASSES] ? $::env(ECO_SETUP_MAX_PASSES) : 400}]
+repair_timing_helper -setup -max_passes $setup_passes
 repair_timing_helper -hold
 
 # legalization of new and resized cells

@@ -167,3 +167,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 67,157 after pass 0, 22,288 after pass 1 (router)
      - 14,485 (synthesis)
      - route-s3.rst
+   * - decompose-probe
+     - 659c70f synthesis with AO221, split at 150 ps
+     - detailed placement (stopped at the tree)
+     - -42.9 (placement estimate)
+     - -1.45
+     - \-
+     - \-
+     - \-
+     - 14,118 (placement)
+     - decompose-probe.rst

@@ -12,6 +12,7 @@
 #   pad=N          legalize again with N sites of padding on the padded masters
 #   pad_all=N      legalize again with N sites of padding on every core cell
 #   iter=N         last detailed-route iteration (default 2)
+#   snapshot=1     save the route after each detailed pass (flow/pre_detail_route.tcl)
 
 source [file dirname [info script]]/../flow/flow_util.tcl
 
@@ -123,7 +124,11 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $out_dir/congestion.rpt
 puts "sample: global route [expr {[clock seconds] - $start}] s"
 
-# detailed route
+# detailed route; snapshot=1 saves the route after each pass, as the flow does
+if {[option snapshot 0]} {
+    set ::env(DRT_SNAPSHOT_DIR) $out_dir/snapshots
+    source [file dirname [file normalize [info script]]]/../flow/pre_detail_route.tcl
+}
 set start [clock seconds]
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter [option iter 2] -verbose 1
 puts "sample: detailed route [expr {[clock seconds] - $start}] s"
