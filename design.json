@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=limits",
       "+test=rowhit",
-      "+test=regs",
+      "+test=monitor_high,regs +macro_load=u_mon_wr.u_macro,21,FFFFFFD0,250",
       "+test=credits",
       "+test=idle_vnow,stale_last_finish",
       "+test=throttle",

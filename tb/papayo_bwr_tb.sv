@@ -340,6 +340,8 @@ module papayo_bwr_tb;
   int          capture_low [2][64];
   int          capture_high [2][64];
   int          capture_seen [2][64];
+  logic [43:0] monitor_start [2][64];
+  bit          hrdata_unmodelled;
 
   // throughput window
   bit       measure_on;
@@ -420,6 +422,8 @@ module papayo_bwr_tb;
       capture_high[1][p] = 0;
       capture_seen[0][p] = 0;
       capture_seen[1][p] = 0;
+      monitor_start[0][p] = '0;
+      monitor_start[1][p] = '0;
     end
     for (int i = 0; i < 64; i++) begin
       pulse_history[i] = 0;
@@ -536,6 +540,7 @@ module papayo_bwr_tb;
     bcast_queue.delete();
     ahb_data_phase = 1'b0;
     ahb_errors_seen = 0;
+    hrdata_unmodelled = 1'b0;
 
     reset_bench_state();
   endfunction
@@ -567,7 +572,8 @@ module papayo_bwr_tb;
   endfunction
 
   function automatic void compare_fab_outputs();
-    compare("ahb_hrdata", 64'(dut_ahb_hrdata), 64'(model_ahb_hrdata));
+    if (!hrdata_unmodelled)
+      compare("ahb_hrdata", 64'(dut_ahb_hrdata), 64'(model_ahb_hrdata));
     compare("ahb_hreadyout", 64'(dut_ahb_hreadyout), 64'(model_ahb_hreadyout));
     compare("ahb_hresp", 64'(dut_ahb_hresp), 64'(model_ahb_hresp));
     if (mismatches != 0) begin
@@ -1116,12 +1122,14 @@ module papayo_bwr_tb;
   // monitors
   task automatic check_monitor_exact(input int p, input bit write, input bit check_high = 1'b0);
     logic [31:0] value;
+    logic [43:0] expected;
+    expected = monitor_start[write][p] + 44'(issued_count[write][p]);
     reg_read((write ? MBWU_WR : MBWU_RD) + 12'(4 * p), value);
-    if (int'(value) != issued_count[write][p])
-      fail($sformatf("%s monitor of partition %0d reads %0d, the bench counted %0d issues",
-                     write ? "write" : "read", p, value, issued_count[write][p]));
+    if (value != expected[31:0])
+      fail($sformatf("%s monitor of partition %0d reads %0d, the bench counted %0d issues from %0d",
+                     write ? "write" : "read", p, value, issued_count[write][p], monitor_start[write][p]));
     if (check_high)
-      reg_expect(MBWU_HI, 32'h0);
+      reg_expect(MBWU_HI, {20'h0, expected[43:32]});
   endtask
 
   task automatic check_monitor_live(input int p, input bit write);
@@ -1769,6 +1777,86 @@ module papayo_bwr_tb;
       check_capture(q, 1'b0);
       check_capture(q, 1'b1);
     end
+    finish_run(4000);
+  endtask
+
+  // A usage monitor passes 2^32 only after some 8.6e9 picks, so the macro model stores a start word from
+  // +macro_load=TAIL,ADDRESS,WORD,NS once the reset walk has cleared the monitors. The case must come first
+  // in its run, because the load time counts from the start of the run. The reference model never sees the
+  // word, so ahb_hrdata is left out of the comparison until the next case resets both.
+  task automatic run_monitor_high();
+    string       load;
+    string       tail;
+    int          separator;
+    int          p;
+    int          load_ns;
+    int          waited;
+    bit          write;
+    logic [63:0] word;
+    logic [43:0] target;
+    logic [43:0] expected;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    // load plusarg
+    if (!$value$plusargs("macro_load=%s", load)) begin
+      fail("monitor_high needs +macro_load=TAIL,ADDRESS,WORD,NS");
+      return;
+    end
+    separator = 0;
+    while (separator < load.len() && load[separator] != ",")
+      separator++;
+    tail = load.substr(0, separator - 1);
+    if ($sscanf(load.substr(separator + 1, load.len() - 1), "%d,%h,%d", p, word, load_ns) != 3)
+      fail($sformatf("+macro_load=%s is not TAIL,ADDRESS,WORD,NS", load));
+    if (tail == "u_mon_rd.u_macro")
+      write = 1'b0;
+    else if (tail == "u_mon_wr.u_macro")
+      write = 1'b1;
+    else
+      fail($sformatf("+macro_load names %s, which is not a usage monitor", tail));
+    if (p < 0 || p > 63 || word[63:44] != 0)
+      fail($sformatf("+macro_load=%s holds no monitor word of a partition", load));
+    target = {word[43:32] + 12'd1, 32'h10};
+    if (target - word[43:0] > 44'd1000)
+      fail($sformatf("+macro_load=%s starts the monitor more than 1000 counts below a multiple of 2^32", load));
+
+    start_up();
+    if ($realtime >= real'(load_ns)) begin
+      fail($sformatf("the monitor load at %0d ns comes before the reset walk has ended", load_ns));
+      return;
+    end
+    #(real'(load_ns) - $realtime + 1.0);
+    @(negedge ctrl_clk);
+    monitor_start[write][p] = word[43:0];
+    hrdata_unmodelled = 1'b1;
+
+    // start word
+    reg_read((write ? MBWU_WR : MBWU_RD) + 12'(4 * p), low);
+    reg_read(MBWU_HI, high);
+    directed(low == word[31:0] && high == {20'h0, word[43:32]},
+             $sformatf("monitor_high: %s monitor of partition %0d starts at %h_%h, loaded %h",
+                       direction_name(write), p, high[11:0], low, word[43:0]));
+
+    // traffic across 2^32
+    traffic(64'(1) << p, 70, 50);
+    waited = 0;
+    while (monitor_start[write][p] + 44'(issued_count[write][p]) < target) begin
+      @(posedge ctrl_clk);
+      waited++;
+      if (waited > 8000)
+        fail($sformatf("partition %0d made %0d issues in 8000 cycles", p, issued_count[write][p]));
+    end
+    quiesce(2000);
+    expected = monitor_start[write][p] + 44'(issued_count[write][p]);
+
+    reg_read((write ? MBWU_WR : MBWU_RD) + 12'(4 * p), low);
+    reg_read(MBWU_HI, high);
+    directed(low == expected[31:0] && high == {20'h0, expected[43:32]},
+             $sformatf("monitor_high: after %0d issues the monitor and MBWU_HI read %h_%h, expected %h_%h",
+                       issued_count[write][p], high[11:0], low, expected[43:32], expected[31:0]));
+    check_monitor_exact(p, !write, 1'b1);
+    end_directed("monitor_high");
     finish_run(4000);
   endtask
 
@@ -3431,7 +3519,7 @@ module papayo_bwr_tb;
     case (name)
       "workload", "limits", "rowhit", "regs", "credits", "idle_vnow", "throttle", "ctrl_reset", "fab_reset",
       "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order", "stale_last_finish",
-      "fab_reset_write":
+      "fab_reset_write", "monitor_high":
         return 1'b1;
       default:
         return 1'b0;
@@ -3457,6 +3545,7 @@ module papayo_bwr_tb;
       "pair_order": run_pair_order();
       "stale_last_finish": run_stale_last_finish();
       "fab_reset_write": run_fab_reset_write();
+      "monitor_high": run_monitor_high();
     endcase
   endtask
 
@@ -3503,6 +3592,10 @@ module papayo_bwr_tb;
         fail($sformatf("no run named %s", names[i]));
         return;
       end
+    if ($test$plusargs("macro_load=") && names[0] != "monitor_high") begin
+      fail("+macro_load changes a monitor, so monitor_high must be the first case of the run");
+      return;
+    end
 
     foreach (names[i]) begin
       if (i > 0) begin
