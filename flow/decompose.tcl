@@ -4,20 +4,31 @@
 # markers on each one in a routing window (runs/route-s3.rst), while mapping
 # without it cost setup on the pick loop. Each AO221 whose setup slack at the
 # placement estimate is at least DECOMPOSE_KEEP_SLACK (ps) becomes two AO21
-# cells, Y = A1 A2 + (B1 B2 + C). The templates are checked against the
-# Liberty functions by truth table before any edit.
+# cells, Y = A1 A2 + (B1 B2 + C). DECOMPOSE_CELLS can add OA211, split into
+# OA21 and AND2. The templates are checked against the Liberty functions by
+# truth table before any edit.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set keep_slack [expr {[info exists ::env(DECOMPOSE_KEEP_SLACK)] ? $::env(DECOMPOSE_KEEP_SLACK) : 150.0}]
 
-# Each template: the master pattern, its inputs, and the two new cells as
-# {master, pin map to old pins or "n"}; the first new cell drives n, the
-# second drives the old output Y.
-set templates {
+# Each template: the family, its drives, its inputs, and the two new cells
+# as {master, new pin to old pin}. The first new cell drives n, the second the
+# old output Y; @ stands for the old cell's drive.
+set all_templates {
     {AO221 {x1 x2} {A1 A2 B1 B2 C}
         {AO21x1 {A1 B1 A2 B2 B C}}
         {AO21x@ {A1 A1 A2 A2 B n}}}
+    {OA211 {x2} {A1 A2 B C}
+        {OA21x2 {A1 A1 A2 A2 B B}}
+        {AND2x2 {A n B C}}}
+}
+set families [expr {[info exists ::env(DECOMPOSE_CELLS)] ? $::env(DECOMPOSE_CELLS) : "AO221"}]
+set templates {}
+foreach template $all_templates {
+    if {[lindex $template 0] in $families} {
+        lappend templates $template
+    }
 }
 
 # Liberty function of a master's output, as a Tcl expression over its input
@@ -87,9 +98,12 @@ foreach template $templates {
 }
 puts "decompose: templates match the Liberty functions"
 
-# slack at the placement estimate
-estimate_parasitics -placement
-puts [format "decompose: before, setup WNS %.1f ps, TNS %.0f ps" [worst_slack -max] [total_negative_slack -max]]
+# slack at the placement estimate; "none" splits every cell without timing
+set timed [expr {$keep_slack ne "none"}]
+if {$timed} {
+    estimate_parasitics -placement
+    puts [format "decompose: before, setup WNS %.1f ps, TNS %.0f ps" [worst_slack -max] [total_negative_slack -max]]
+}
 
 # the slack of every candidate first, then the edits
 set candidates {}
@@ -105,11 +119,13 @@ foreach inst [$block getInsts] {
         if {[lsearch -exact $drives $drive] < 0} {
             continue
         }
-        set slack [get_property [get_pins [$inst getName]/Y] slack_max]
-        if {$slack ne "INF" && $slack < $keep_slack} {
-            incr kept
-            lappend kept_slack $slack
-            continue
+        if {$timed} {
+            set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+            if {$slack ne "INF" && $slack < $keep_slack} {
+                incr kept
+                lappend kept_slack $slack
+                continue
+            }
         }
         lappend candidates [list $inst $template $drive $vt]
     }
@@ -141,9 +157,14 @@ foreach candidate $candidates {
         }
         set new_inst [odb::dbInst_create $block $new_master "${name}_d$suffix"]
         foreach {new_pin old_pin} [lindex $part 1] {
-            [$new_inst findITerm $new_pin] connect $nets($old_pin)
+            if {$nets($old_pin) ne "NULL"} {
+                [$new_inst findITerm $new_pin] connect $nets($old_pin)
+            }
         }
-        [$new_inst findITerm Y] connect [expr {$suffix eq "a" ? $nets(n) : $nets(Y)}]
+        set output_net [expr {$suffix eq "a" ? $nets(n) : $nets(Y)}]
+        if {$output_net ne "NULL"} {
+            [$new_inst findITerm Y] connect $output_net
+        }
         $new_inst setOrient $orient
         $new_inst setLocation {*}$location
         if {$status ne "NONE"} {
@@ -158,6 +179,8 @@ if {[llength $kept_slack]} {
     puts [format "decompose: kept cells' slack from %.1f to %.1f ps" [lindex $kept_slack 0] [lindex $kept_slack end]]
 }
 global_connect
-estimate_parasitics -placement
-puts [format "decompose: %d cells split in two, %d kept (slack under %.0f ps)" $changed $kept $keep_slack]
-puts [format "decompose: after, setup WNS %.1f ps, TNS %.0f ps" [worst_slack -max] [total_negative_slack -max]]
+puts "decompose: $changed cells of $families split in two, $kept kept (slack under $keep_slack ps)"
+if {$timed} {
+    estimate_parasitics -placement
+    puts [format "decompose: after, setup WNS %.1f ps, TNS %.0f ps" [worst_slack -max] [total_negative_slack -max]]
+}

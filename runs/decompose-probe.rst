@@ -73,3 +73,29 @@ The configuration now sets the split at 50 ps, which would keep 1,058 cells and 
 keeps AO221 out of synthesis, as in route-s3, so that the detailed route running now stays the flow's own. Taking
 AO221 off the list in the Makefile makes the split act. Neither setting has been through the clock tree or a
 global route yet.
+
+OA211 in a routing window
+-------------------------
+
+OA211x2 came next after AO221 in the window samples of route-s3 (0.7 to 0.9 markers a cell). The same templates
+can split it into OA21x2 and AND2x2 (DECOMPOSE_CELLS), and scripts/route_sample.tcl gained a split variant that
+splits every cell of a family in the window and legalizes again. On a 25 by 25 um window of route-s3's tree
+database (x 65 to 90 um, y 75 to 100 um, 2,822 cells, 97 OA211x2), first pass at 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window, first pass
+     - Markers
+     - M2 end-of-line keep-out
+     - M2 shorts
+   * - as placed
+     - 485
+     - 168
+     - 52
+   * - every OA211x2 split, legalized again
+     - 508
+     - 204
+     - 40
+
+Splitting OA211 does not remove its markers, and it adds 2% of cell area, so the flow leaves OA211 whole.

@@ -13,6 +13,7 @@
 #   pad_all=N      legalize again with N sites of padding on every core cell
 #   iter=N         last detailed-route iteration (default 2)
 #   snapshot=1     save the route after each detailed pass (flow/pre_detail_route.tcl)
+#   split=A,B      split every cell of these families (flow/decompose.tcl) and legalize again
 
 source [file dirname [info script]]/../flow/flow_util.tcl
 
@@ -94,9 +95,16 @@ if {"no_m2_rails" in $variant} {
     puts "sample: $count M2 rail shapes removed"
 }
 
+set split [option split {}]
+if {$split ne {}} {
+    set ::env(DECOMPOSE_CELLS) [split $split ,]
+    set ::env(DECOMPOSE_KEEP_SLACK) none
+    source [file dirname [file normalize [info script]]]/../flow/decompose.tcl
+}
+
 set pad [option pad 1]
 set pad_all [option pad_all 0]
-if {$pad != 1 || $pad_all != 0} {
+if {$pad != 1 || $pad_all != 0 || $split ne {}} {
     set padded [pad_wide_cells]
     if {$pad_all} {
         set_placement_padding -global -left $pad_all -right $pad_all
