@@ -1,0 +1,117 @@
+A clean detailed route of route-s3
+==================================
+
+Run route-s3 had stopped its detailed route in the third pass, at 22,288 markers. This run took the same
+unrepaired global routes (5_1_grt.odb of commit 18a8900, RTL of 659c70f, 102,068 cells synthesized, AO221 not
+used) through the detailed router once more, at 12 threads and with nothing else large on the machine, and let it
+run to its end. The router now saves the route after each pass (flow/pre_detail_route.tcl turns on its own
+snapshot option), so a stopped run keeps its last pass as drt_iterN.odb. Each snapshot took about a minute to
+write and 211 MB of disk.
+
+Detailed route
+--------------
+
+The route converged in nine passes and left no marker::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 24:19:54, elapsed time = 02:21:07, memory = 31349.45 (MB), peak = 41551.72 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it
+     - Wall time at 12 threads
+     - Peak memory (GB)
+   * - 0
+     - 67,157
+     - 41.5 min
+     - 38.5
+   * - 1
+     - 22,288
+     - 47.9 min
+     - 41.6
+   * - 2
+     - 20,154
+     - 27.1 min
+     - 41.6
+   * - 3
+     - 812
+     - 13.0 min
+     - 41.6
+   * - 4
+     - 124
+     - 2.8 min
+     - 41.6
+   * - 5
+     - 20
+     - 1.1 min
+     - 41.6
+   * - 6, 7
+     - 13, 13
+     - 2.0 min each
+     - 41.6
+   * - 8
+     - 0
+     - 2.5 min
+     - 41.6
+
+The first two passes counted exactly as in route-s3 (67,157 and 22,288), so the router repeats at a fixed thread
+count. The whole stage took 2 h 26 min, with pin access, track assignment and the database write, and 42.5 GB at
+its peak (/usr/bin/time). Most of the route's time lies in the first three passes, which rip up and reroute
+everything. Once the router turns to the regions with markers (pass 3), the count falls by 25 times in one pass,
+and the tail of 13 stubborn markers took three short passes. In pass 1 a placement of another netlist and a
+Verilator build ran beside the router, which made that pass 6 minutes longer than in route-s3.
+
+Wire length is 1,173 mm (M2 211, M3 348, M4 325, M5 109, M6 127, M7 50 mm) with 1.70 million vias. The design
+area is 16,935 um2, 56% of the core.
+
+.. figure:: route-s3-full.png
+
+   The clean route (5_2_route.odb), drawn by scripts/layout_image.tcl at 480 pixels with the supply nets hidden.
+
+Timing on the extracted route
+-----------------------------
+
+The ECO stage (flow/eco.tcl) extracted the route and read, at SS with propagated clocks::
+
+    eco: before setup WNS -386.3 ps, TNS -122492 ps, hold WNS -14.3 ps
+
+The global routes without repair had read -217.8 ps. Every one of the 2,327 failing endpoints is in ctrl_clk,
+led by the pick registers (pick_ft, pick_partid, pick_slot, pick_bank) and the window's read entries. On the worst
+path, from an entry's hit flag to pick_ft[25], one INVx2 takes 319 ps into a long net at a 218 ps slew, and
+further buffers on the fan-out to the selector take 161 ps each. The selector's inputs come from all 96 entries
+across the window, so the loop's nets are long, and without a repair on the global routes they kept the sizes
+and buffers of the placement estimate.
+
+The setup repair on the routed database went from -386.3 ps to -135 to -158 ps on its own estimates in about
+11 minutes (620 iterations, 493 cells resized and 78 buffers inserted), still with all 2,327 endpoints failing.
+It was stopped there, since its hold repair, legalization and route of the changed nets would not have left
+time for the fill, the GDS and a whole sign-off run in this session. 5_2_route.odb is therefore the detailed
+route as the router wrote it, and the fill and GDS were made from it without the ECO.
+
+Own checks on the clean route
+-----------------------------
+
+scripts/rule_report.tcl::
+
+    FAIL clock_trunk      1961 wire segments off M6 and M7 beyond pin access, for example
+         {clknet_1_1_0_fab_clk M5 (37.392, 50.628)} {ctrl_clk_trunk_3 M5 (76.656, 47.940)} ...;
+         1325 trunk nets (ctrl_clk 1321, fab_clk 4), 13629 pin access stubs within 0.5 um of a pin
+    PASS padding          0 of 36086 cells with five or more signal pins lack a free site on a side
+    PASS reserved_tracks  0 block shapes on reserved M5 and M6 tracks; checked 187 pins, 91599 straps,
+         132193 wires, 263020 vias, 3 macro masters
+
+scripts/clock_report.tcl, with parasitics extracted from the routed nets::
+
+    FAIL ctrl_clk flops insertion   404.1 ps (limit 350), 13890 pins
+    PASS ctrl_clk flops skew        74.7 ps (limit 80), from 329.4 to 404.1 ps
+    FAIL ctrl_clk macros insertion  394.8 ps (limit 350), 16 pins
+    PASS ctrl_clk macros skew       16.2 ps (limit 80), from 378.7 to 394.8 ps
+    PASS ctrl_clk register skew     74.7 ps (limit 80) over 13906 flop and macro clock pins
+    PASS slvt_share                 13.0% (limit 35)
+
+The reserved tracks are clear on a full route for the first time (171 shapes on route-split's one-pass route).
+The clock trunk leaves M6 and M7 where its global routes overflowed M6 (207 gcells), and the detours that this
+takes on M4 and M5 put the flop insertion at 404.1 ps, 40 ps above route-split's 364.3 ps.
