@@ -69,7 +69,7 @@ sign-off run does not fit in one working session yet. signoff/pending lists ever
 | Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | route-split's routed database: 1,672, 0, 171; route-s3's global routes: no clock guide off M6/M7 (route-s2: 127) | route-split; route-s3 |
 | Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on route-s3's tree database (4_cts.odb); the four-state check passes on the RTL of 659c70f | route-s3, 18a8900; 659c70f |
 | Testbench | pass | 12 of 12 runs on the RTL (16 of 16 bench items, `signoff run --only lock,design,bench`), the DR-16 and DR-17 cases included; scan shift passes through all 17 chains on route-s2's tree database | 24e0913 (bench and model), 659c70f (RTL) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.4% branches; mutants 29 of 30 and 20 of 20 (survivor: the MBWU_HI select) | `signoff run --only lock,design,bench,mutants,coverage` on 100e39b |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.4% branches; mutants 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` on 2c0cef8 |
 
 Figures in the table come from the runs recorded in runs/ (runs/runs.rst has the table of runs). Figures near the
 macros rest on the fakeregfiles' typical-only Liberty and are estimates.
@@ -153,10 +153,6 @@ clock tree, so a user of the constraints needs that file too.
   synchronizer to resolve a cycle late, which a simulation without delays never does.
 - The Liberty models of `make views` are optimistic at the outputs (hold by up to 145 ps, since the writer keeps
   one clock-to-output arc), and carry no derates; `make check-views` fails on it.
-- One mutant survives: the MBWU_HI read select, since no run takes a monitor past 2^32 counts and the
-  controller's reset clears every monitor word. A case that loads a monitor word near 2^32 into the counter
-  macro's model catches it, but then the bench reaches inside the design, which sign-off's design check
-  fails, so that case is not in the bench.
 - Without AO221 the repair on the global routes did not close the pick loop (-75.0 ps in route-s3).
 - Gate-level runs skip the outputs for three cycles after each reset falls, and the fix of the gate-level
   bench has passed `--only gatesim` but no whole run yet.
