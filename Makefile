@@ -33,6 +33,11 @@ ORFS_ARGS = -f $(FLOW_HOME)/Makefile --no-print-directory \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	FILL_CELLS="$(FILL)"
 
+# The stock run target pipes its session through tee, so its exit status is
+# always tee's. A step run that way counts as done only when its log holds the
+# line that the script prints last.
+require_line = grep -q '$(2)' $(1) || { echo "$(1): no line '$(2)', so the step failed"; exit 1; }
+
 ORFS = env TMPDIR=/tmp $(MAKE) $(ORFS_ARGS) \
 	WORK_HOME=$(FLOW_DIR) \
 	RESULTS_DIR=$(FLOW_DIR) \
@@ -78,6 +83,7 @@ eco:
 
 $(ECO_DONE): $(FLOW_DIR)/5_2_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@$(call require_line,$(FLOW_DIR)/logs/5_2_eco.log,^eco: done)
 	touch $@
 
 # The stock gds target leaves out 6_final.sdc, which the views need. Fill and
@@ -108,8 +114,10 @@ views: $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_SDC)
 	cp $(VIEWS_SDC) $(VIEWS_DIR)/papayo_bwr.final.sdc
 	grep -v set_driving_cell $(ROOT)/constraints/papayo_bwr.func.sdc > $(VIEWS_DIR)/objects/papayo_bwr.model.sdc
 	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views
+	@$(call require_line,$(VIEWS_DIR)/logs/views.log,^write_views: done)
 	for corner in $(VIEWS_CORNERS); do \
 		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/flow/write_timing_model.tcl RUN_LOG_NAME_STEM=model_$$corner VIEWS_CORNER=$$corner || exit 1; \
+		$(call require_line,$(VIEWS_DIR)/logs/model_$$corner.log,^write_timing_model: $$corner done); \
 	done
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/papayo_bwr.gds
 
@@ -130,6 +138,7 @@ check-views:
 			VIEWS_CORNER=$$corner CHECK_SIDE=model || status=1; \
 	done; \
 	$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views || status=1; \
+	$(call require_line,$(VIEWS_DIR)/logs/check_views.log,^check_views: all .* items pass) || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement. The hooks stop it on an

@@ -47,6 +47,7 @@ puts [format "eco: before setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $set
 
 if {$setup_wns >= 0 && $hold_wns >= 0} {
     puts "eco: setup and hold met at every corner, 5_2_route.odb kept as routed"
+    puts "eco: done"
     exit
 }
 
@@ -291,3 +292,4 @@ puts [format "eco: after setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps, %d ce
     $setup_wns $setup_tns $hold_wns $added $resized [dict size $reroute] $markers]
 
 file rename -force $eco_db $routed_db
+puts "eco: done"

@@ -43,3 +43,4 @@ if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} {
 set file [open $model w]
 puts -nonewline $file $text
 close $file
+puts "write_timing_model: $::env(VIEWS_CORNER) done"

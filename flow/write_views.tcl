@@ -86,3 +86,4 @@ The SPEF files of all corners come from the one process model of the
 platform's extraction rules and are the same parasitics. The LEF abstract,
 the netlists, the GDS and the constraints rest on no Liberty view."
 close $file
+puts "write_views: done"

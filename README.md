@@ -20,55 +20,47 @@ and west edges, and the ctrl_clk trunk from the southwest corner in red.
 
 ## Status
 
-The design is **not signed off**. No detailed route is clean yet, so no whole sign-off run has judged the
-present RTL and flow. The last whole `signoff run` ran on run route-split (RTL of 1d2f0b7, one detailed pass) and
-ended `SIGNOFF FAIL papayo_bwr (not signed off): 17 passed; failed: gatesim, structure, crossings, routing, ir,
-drc, lvs, slack, clocks, electrical, goals` (runs/route-split.rst). Since then:
+The design is **not signed off**. Run route-s3-full (runs/route-s3-full.rst) gave the first clean detailed
+route of the frozen RTL (659c70f), with the flow of commit 18a8900 (AO221 not used) and the route snapshots of
+2dafa39: the router left no marker after nine passes, in 2 h 21 min at 12 threads with a 41.6 GB peak. Its whole
+`signoff run` judged the first GDS of a clean route:
 
-- The RTL fixes the stale last finish (DR-16) and the fabric reset in mid-access (DR-17), and is frozen again at
-  commit 659c70f. The workload now holds a backlog before it measures and issues 51.20 GB/s.
-- The flow redraws the M4 pads of the rail stacks at minimum width (9,600 fewer M4 markers in the first
-  detailed pass), keeps the scan chains by clock gate with an 8 ps hold margin (1,314 hold buffers instead of
-  12,101), builds the scan_en tree ahead of the last repair, buffers the scan_out ports, repairs timing on the
-  global routes again, and has a grid with M9 in pairs and straps over every macro (static drop estimate 1.03%
-  and 1.36%, from 4.22% and 6.22%).
-- Run route-s2 took the frozen RTL through global routing with all of it (setup -0.8 ps, hold +8.0 ps, no
-  overflow) and two detailed passes, which left 78,263 and then 30,561 markers (runs/route-s2.rst).
-- Routing windows of 40 by 40 um alone (scripts/route_sample.tcl) showed where the first pass's markers come
-  from: AO221x1, whose five inputs are short pins on adjacent M1 columns, carried 2.5 markers a cell and two
-  fifths of all markers, while the padding, the reserved-track obstructions and the M2 rails changed nothing.
-  AO221x1 and AO221x2 are no longer used (commit 18a8900), and M2 end-of-line keep-out in the window fell from
-  1,452 to 711 (runs/route-s3.rst).
-- Run route-s3 took that netlist (102,068 cells) through the tree (setup -0.3 ps, hold +7.9 ps) and global
-  routing, where the repair went from -165.6 ps to -75.0 ps on the pick loop and stopped converging; it was
-  stopped, and the router ran on the unrepaired global routes to measure the first passes
-  (67,157 markers after the first pass and 22,288 after the second, against 78,263 and 30,561 in route-s2, at
-  49 and 43 minutes a pass and up to 42 GB).
-- The flow has a scripted timing ECO stage on the detailed route (flow/eco.tcl, `make eco`), run only on a
-  stock design so far.
+- Passing now: lock, size, structure, design, placement, crossings, grid, equiv, bench, coverage, mutants (30 of
+  30 and 20 of 20), macros, parasitics, corners, power, exceptions, constrained and sdc; LVS, gate-level
+  simulation, DRC beyond a stock block's rule classes and the static drop pass their items too, and fail only
+  because their pending rows had nothing left under them (the rows are gone).
+- Failing: setup at SS, -386.4 ps on the pick loop and the window's read entries (2,325 endpoints), and -27.8 ps
+  at TT, since this route had no repair on its global routes and its ECO was stopped for time; hold, -14.3 ps at
+  FF and -7.0 ps at TT on scan hops between window entries; 2,564 pins over the 0.32 ns slew limit at SS, worst
+  at a window entry's clock-gate clone.
+- Own checks on 6_final.odb: scan shift through all 17 chains and the four-state reset check pass, SLVT 13.0%,
+  skew 74.7 ps; ctrl_clk insertion is 404.1 ps against 350 ps, and the clock trunk leaves M6 and M7 in 1,961
+  segments where its global routes overflowed M6. Reserved tracks and padding pass.
 
-The detailed router is the open problem, now together with setup on the global routes of the netlist without
-AO221. Each early pass takes about 40 minutes and 35 to 43 GB, so a clean route with the fill, the GDS and a whole
-sign-off run does not fit in one working session yet. signoff/pending lists every miss with its figure.
+Setup is now the main open problem. Without AO221 the pick loop reads -124 ps already at the placement estimate
+(-42.9 ps with AO221 mapped, runs/decompose-probe.rst), and flow/decompose.tcl is ready to keep AO221 on the
+critical cones and split the rest. A flow from synthesis to a clean route takes about 4 h 40 min on this machine
+(synthesis 23, floorplan 12, placement 24, tree 39, global route 18 and detailed route 146 minutes), plus 16 for
+fill and GDS and 60 to 90 for a whole sign-off run. signoff/pending lists every miss with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | route-s3 (AO221 not used): -0.3 ps after the tree, -75.0 ps on global routes when its repair was stopped; route-s2: -0.8 ps on global routes after repair. No routed figure yet. Last sign-off figure: -106.7 ps on route-split's one-pass route | route-s3, 18a8900; route-s2, 659c70f; route-split, 1d2f0b7 |
-| Hold at FF, 10 ps uncertainty | WNS >= 0 | +8.0 ps on global routes (flow, both corners), 1,314 + 105 hold buffers. Last sign-off figure: -13.9 ps at FF on route-split | route-s2, 659c70f; route-split |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -386.4 ps by sign-off on the clean route (no repair on its global routes, ECO stopped); -27.8 ps at TT. Placement estimate: -124.0 ps without AO221, -42.9 ps with it (decompose-probe); route-s2 (AO221 used): -0.8 ps on global routes after repair | route-s3-full, flow of 18a8900 + 2dafa39; decompose-probe; route-s2, 659c70f |
+| Hold at FF, 10 ps uncertainty | WNS >= 0 | -14.3 ps at FF and -7.0 ps at TT by sign-off on the clean route (scan hops, 1,484 hold buffers, no ECO) | route-s3-full, flow of 18a8900 + 2dafa39 |
 | Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions passed in route-split's whole run | route-split, 1d2f0b7 |
-| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 368.8 ps tree estimate after the SLVT swap (route-s3), 366.7 ps (route-s2); 364.3 ps and 70.0 ps skew on route-split's routed database (insertion not met) | route-s3, route-s2, route-split |
-| SLVT share | at most 35% of cells | 12.7% on route-split's routed database | route-split, 1d2f0b7 |
+| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 404.1 ps and 74.7 ps skew on the clean route (scripts/clock_report.tcl, trunk detoured off M6 where its global routes overflowed); best 364.3 ps on route-split's routed database (insertion not met) | route-s3-full, flow of 18a8900 + 2dafa39; route-split |
+| SLVT share | at most 35% of cells | 13.0% on the clean route | route-s3-full, flow of 18a8900 + 2dafa39 |
 | Static IR drop per rail, 1.5 mW per macro | 3% | 0.76% VDD, 1.02% VSS (flow estimate at the floorplan, route-s2); 1.03% and 1.36% in sign-off's analysis on a placed database (estimate); 4.22% and 6.22% by sign-off on route-split's old grid | route-s2, c08e2af; route-split |
 | Outline | at most 32,027 um2, aspect 1.6 | 226.368 x 141.480 um = 32,027 um2, aspect 1.600 | route-s2 |
 | Starting utilization | 52% | 51.6% at the start of placement (route-s3); 51.2% with AO221 (route-s2, floorplan check 8 of 8 on 3_place.odb) | route-s3, 18a8900; route-s2, 659c70f |
 | Accept and issue throughput | 51.2 GB/s | 51.20 and 51.20 GB/s (testbench workload, `--only lock,design,bench`) | 6c48099 |
 | Latency from an empty window | 7 cycles | 7 cycles | 6c48099 |
 | Size | about 50,000 cells | 102,068 cells synthesized with AO221 not used, 99,811 before (not met; the plan corrects its size to about 100,000 at 96 entries) | route-s3, 18a8900; route-s2, 659c70f |
-| Routing on M2 to M7 | no overflow, no violation | route-s3: 232 gcells of global-route overflow without the repair (207 on M6), 67,157 and 22,288 markers after detailed passes 0 and 1; route-s2: no overflow, 78,263 and 30,561 markers after passes 0 and 1 (not clean) | route-s3, 18a8900; route-s2, 659c70f |
-| DRC and LVS | no error beyond a stock block's | not judged on the present flow; route-split's one-pass GDS failed both (3,023 LVS shorts); the supply grid alone has no short (scripts/check_supply_shorts.py) | route-split; route-s2 |
-| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | route-split's routed database: 1,672, 0, 171; route-s3's global routes: no clock guide off M6/M7 (route-s2: 127) | route-split; route-s3 |
-| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on route-s3's tree database (4_cts.odb); the four-state check passes on the RTL of 659c70f | route-s3, 18a8900; 659c70f |
-| Testbench | pass | 12 of 12 runs on the RTL (16 of 16 bench items, `signoff run --only lock,design,bench`), the DR-16 and DR-17 cases included; scan shift passes through all 17 chains on route-s2's tree database | 24e0913 (bench and model), 659c70f (RTL) |
+| Routing on M2 to M7 | no overflow, no violation | detailed router: 0 markers after nine passes (2 h 21 min at 12 threads, 41.6 GB); global routes without repair: 232 gcells of overflow (207 on M6) | route-s3-full, flow of 18a8900 + 2dafa39 |
+| DRC and LVS | no error beyond a stock block's | DRC: nothing beyond a stock block's 16 rule classes in the deck's 69 windows; LVS: no short and no open (metal traced to the cells' pins, since the kit has no LVS deck) | route-s3-full, flow of 18a8900 + 2dafa39 |
+| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | 1,961, 0, 0 on the clean route | route-s3-full, flow of 18a8900 + 2dafa39 |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; the four-state check passes on the RTL and on 6_final.v | route-s3-full, flow of 18a8900 + 2dafa39 |
+| Testbench | pass | 12 of 12 runs (16 of 16 bench items) on the RTL, and on the synthesized and final netlists (gatesim) in route-s3-full's whole run | 2c0cef8 (bench), 659c70f (RTL) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.4% branches; mutants 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` on 2c0cef8 |
 
 Figures in the table come from the runs recorded in runs/ (runs/runs.rst has the table of runs). Figures near the
@@ -92,8 +84,8 @@ Tcl and GNU make.
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: `signoff run --only lock,design,bench,mutants,coverage` beside the flow through detailed placement in build/ci-flow (global placement without its timing- and routability-driven passes), then `signoff run --early` on the placed database and the floorplan and scan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish`, `make gds` | Flow stages into build/flow, each database saved; up to the clock tree on 8 threads, routing and finishing on 12 |
-| `CHECK_ODB=DB IMAGE=PNG openroad -no_init -exit scripts/layout_image.tcl` | Picture of a database (cells, macros, wires, pins), as runs/route-split.png |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish`, `make gds` | Flow stages into build/flow, each database saved; up to the clock tree on 8 threads, routing and finishing on 12. The detailed route also saves itself after each pass (build/flow/drt_snapshots/drt_iterN.odb) |
+| `QT_QPA_PLATFORM=offscreen CHECK_ODB=DB IMAGE=PNG openroad -no_init -exit scripts/layout_image.tcl` | Picture of a database (cells, macros, wires, pins), as runs/route-s3-full.png; without a display the GUI needs the offscreen platform |
 | `$PYTHON_EXE scripts/congestion_map.py REPORT W H PNG` | Map of the overflow in a global-route congestion report, as runs/route-frozen-congestion.png |
 | `$PYTHON_EXE scripts/layout_picture.py GDS PNG` | Picture of a GDS by layer; it ran on the GDS of run route-split, where its default layers (M4 to M7) wash out into one colour, so the README shows scripts/layout_image.tcl's picture |
 | `make synth-units` | Cells per unit, with the hierarchy kept |
@@ -136,26 +128,22 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
-- The detailed router cannot clean the route in a session. Its first pass leaves 67,000 to 78,000 markers, most
-  of them M2 end-of-line keep-out and shorts at pin access, and each early pass takes 38 to 51 minutes and 35 to
-  43 GB, whatever the thread count. Neither the M4 pad fix nor 10,700 fewer hold buffers changed the M2 count;
-  taking AO221 out of use took 26% of it after the first pass and 44% after the second (route-s3).
-- The last sign-off figures for DRC, LVS, routing, slack, clocks and electrical rules come from route-split's
-  one-pass route and an earlier flow; the present flow's fixes for the scan_en slew, the scan_out port buffers,
-  hold and the drop have not been judged by sign-off.
-- Clock insertion is 364.3 ps on route-split's routed database and 366.7 ps in route-s2's tree estimate,
-  against 350 ps; skew is met.
-- Clock nets behind the clock gates' clones and fab_clk near its pin leave M6 and M7 (127 guides in route-s2's
-  global routes).
+- A clean detailed route takes 2 h 21 min at 12 threads and 41.6 GB, most of it in the first three passes, so a
+  flow from synthesis to a whole sign-off run takes about six hours on this machine and only just fits a session.
+- Setup misses by 386 ps at SS on the clean route, which had no repair on its global routes. The ECO stage
+  (flow/eco.tcl) has only been run to its setup repair on this design (-386 ps to about -140 ps on its own
+  estimates in 11 minutes) and then stopped for time, so its route of the changed nets is untried at this size.
+- Clock insertion is 404.1 ps on the clean route and 364.3 ps at best (route-split), against 350 ps; skew is met.
+- The clock trunk leaves M6 and M7 in 1,961 segments on the clean route, where its global routes overflowed M6.
 - Across directions, virtual-time order holds only to within the behind flag (doc/plan.rst, Selection and
   levels): a write with an earlier finish time can follow reads with later ones until ``vnow`` passes it.
 - The DR-17 case (fab_reset_write) passes on the RTL before the fix as well, because the hazard needs a
   synchronizer to resolve a cycle late, which a simulation without delays never does.
 - The Liberty models of `make views` are optimistic at the outputs (hold by up to 145 ps, since the writer keeps
-  one clock-to-output arc), and carry no derates; `make check-views` fails on it.
-- Without AO221 the repair on the global routes did not close the pick loop (-75.0 ps in route-s3).
-- Gate-level runs skip the outputs for three cycles after each reset falls, and the fix of the gate-level
-  bench has passed `--only gatesim` but no whole run yet.
+  one clock-to-output arc), and carry no derates; `make check-views` fails on it. Until this round the target
+  exited 0 even so, because the stock run target pipes its session through tee; it now requires the script's
+  pass line.
+- Gate-level runs skip the outputs for three cycles after each reset falls.
 - The pair_order case no longer parks demoted entries of partition 63 under full rounds, so level 0 under full
   rounds is not exercised there.
 - scripts/check_floorplan.tcl reads a placed database. Run on 6_final.odb, its padding and scan items fail, since
