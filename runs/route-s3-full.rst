@@ -115,3 +115,51 @@ scripts/clock_report.tcl, with parasitics extracted from the routed nets::
 The reserved tracks are clear on a full route for the first time (171 shapes on route-split's one-pass route).
 The clock trunk leaves M6 and M7 where its global routes overflowed M6 (207 gcells), and the detours that this
 takes on M4 and M5 put the flop insertion at 404.1 ps, 40 ps above route-split's 364.3 ps.
+
+Fill, GDS and sign-off
+----------------------
+
+The fill and the GDS were made from the route without the ECO (the stock targets after 5_2_route, called
+directly, since `make gds` runs the ECO first), in 16 minutes. The final report read the same timing as the
+ECO's extraction::
+
+    final: setup WNS -386.3 ps, TNS -122484 ps, hold WNS -14.3 ps, utilization 99.8%
+
+The whole `signoff run` (-j 8) judged the first GDS of a clean route of this design::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  lvs          7 of 8 items passed
+            fail pending/shorts: nothing fails under the pending row papayo_bwr:lvs:shorts: remove the row
+    FAIL  electrical   7 of 14 items passed
+            fail slew/func/SS: 2564 pins over; worst u_window.rd_entry[24].u_entry.u_payload_gate.u_icg_clone3/ENA
+                 0.659 ns (at most 0.32)
+    FAIL  slack        30 of 36 items passed
+            fail setup/func/TT: -0.027804 ns (at least 0), u_window.rd_entry[19].u_entry.hit$_DFF_P_/QN to
+                 u_selector.pick_ft[25]$_SDFF_PN0_/D; 5 of 28977 endpoints miss
+            fail setup/func/SS: -0.38635 ns (at least 0), ...; 2325 of 28977 endpoints miss, by 122.5 ns in all
+            fail hold/func/FF: -0.01434 ns (at least 0), u_window.rd_entry[12].u_entry.partid[3]$_DFF_P_/QN to
+                 u_window.rd_entry[29].u_entry.partid[4]$_DFF_P_/SI; 65 of 28972 endpoints miss
+    FAIL  gatesim      24 of 25 items passed
+            fail pending/*: nothing fails under the pending row papayo_bwr:gatesim: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row papayo_bwr:drc: remove the row
+            note: 47802 markers lie in 16 rules that stock blocks break too, and are not judged
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row papayo_bwr:ir: remove the row
+
+LVS, the gate-level runs, DRC and the static drop (1.03% on VDD and 1.37% on VSS against 3%) had nothing left
+under their pending rows, which are now removed, as is the row for the scan_out port buffers. What fails is
+timing and slew. Setup and hold are the figures of the flow's own extraction, so the ECO stage is the next step
+for both. The slew misses sit on nets that no repair has seen since the tree, since the global routes were not
+repaired and the ECO was stopped.
+
+The own checks on 6_final.odb: scan shift passes through all 17 chains (869, 868 and 84 flops), the four-state
+reset check passes on the RTL and on 6_final.v, and the clock and rule reports read as on the routed database
+above. `make views` wrote every view from 6_final.odb in 11 minutes, and `make check-views` passed the pins, the
+M9 supplies, the reserved tracks (0 abstract shapes) and the estimate notes, and failed the port timing of the
+models at each corner (setup differs by more than 5 ps at one output, +10 ps at mesh_req_ready, and hold at 115
+to 146 of 273 ports, up to +155.7 ps). The target exited 0 all the same, since the stock run target pipes its
+session through tee; the Makefile now requires the script's pass line, and the same log fails it.

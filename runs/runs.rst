@@ -177,3 +177,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - \-
      - 14,118 (placement)
      - decompose-probe.rst
+   * - route-s3-full
+     - 18a8900 (AO221 not used; RTL 659c70f), snapshots of 2dafa39
+     - GDS and a whole sign-off run (ECO stopped)
+     - -386.4 (sign-off, SS)
+     - -122.5
+     - -14.3 (sign-off, FF)
+     - 232 (global routes without repair)
+     - 0 after pass 8 (router); sign-off DRC and LVS clean
+     - 16,935 (routed)
+     - route-s3-full.rst

@@ -47,10 +47,10 @@ fill and GDS and 60 to 90 for a whole sign-off run. signoff/pending lists every 
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -386.4 ps by sign-off on the clean route (no repair on its global routes, ECO stopped); -27.8 ps at TT. Placement estimate: -124.0 ps without AO221, -42.9 ps with it (decompose-probe); route-s2 (AO221 used): -0.8 ps on global routes after repair | route-s3-full, flow of 18a8900 + 2dafa39; decompose-probe; route-s2, 659c70f |
 | Hold at FF, 10 ps uncertainty | WNS >= 0 | -14.3 ps at FF and -7.0 ps at TT by sign-off on the clean route (scan hops, 1,484 hold buffers, no ECO) | route-s3-full, flow of 18a8900 + 2dafa39 |
-| Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions passed in route-split's whole run | route-split, 1d2f0b7 |
+| Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions pass in route-s3-full's whole run | route-s3-full |
 | ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 404.1 ps and 74.7 ps skew on the clean route (scripts/clock_report.tcl, trunk detoured off M6 where its global routes overflowed); best 364.3 ps on route-split's routed database (insertion not met) | route-s3-full, flow of 18a8900 + 2dafa39; route-split |
 | SLVT share | at most 35% of cells | 13.0% on the clean route | route-s3-full, flow of 18a8900 + 2dafa39 |
-| Static IR drop per rail, 1.5 mW per macro | 3% | 0.76% VDD, 1.02% VSS (flow estimate at the floorplan, route-s2); 1.03% and 1.36% in sign-off's analysis on a placed database (estimate); 4.22% and 6.22% by sign-off on route-split's old grid | route-s2, c08e2af; route-split |
+| Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD, 1.37% VSS by sign-off on the clean route (estimate near the macros) | route-s3-full, flow of 18a8900 + 2dafa39 |
 | Outline | at most 32,027 um2, aspect 1.6 | 226.368 x 141.480 um = 32,027 um2, aspect 1.600 | route-s2 |
 | Starting utilization | 52% | 51.6% at the start of placement (route-s3); 51.2% with AO221 (route-s2, floorplan check 8 of 8 on 3_place.odb) | route-s3, 18a8900; route-s2, 659c70f |
 | Accept and issue throughput | 51.2 GB/s | 51.20 and 51.20 GB/s (testbench workload, `--only lock,design,bench`) | 6c48099 |
