@@ -163,3 +163,31 @@ M9 supplies, the reserved tracks (0 abstract shapes) and the estimate notes, and
 models at each corner (setup differs by more than 5 ps at one output, +10 ps at mesh_req_ready, and hold at 115
 to 146 of 273 ports, up to +155.7 ps). The target exited 0 all the same, since the stock run target pipes its
 session through tee; the Makefile now requires the script's pass line, and the same log fails it.
+
+The run took 57 minutes and 12.8 GB and ended::
+
+    FAIL  routing      6 of 7 items passed, 3229 s
+            fail pending/*: nothing fails under the pending row papayo_bwr:routing: remove the row
+    OPEN  clocks       14 of 16 items passed, 2312 s
+            fail slew/func/TT: 91.857 ps (at most 60), u_window.wr_entry[8].u_entry.ft[15]$_DFF_P_/CLK;
+                 69 of 13974 pins over
+    FAIL  record       18 of 21 items passed, 0 s
+            fail cell_area_um2: 15295, recorded as 15879 (within 318)
+            fail setup_slack_ns: -0.38635, recorded as -0.10665 (within 0.025)
+            fail wire_length_um: 1.1733e+06, recorded as 1.0603e+06 (within 2.12e+04)
+    SIGNOFF FAIL papayo_bwr (not signed off): 20 passed; failed: gatesim, routing, ir, drc, lvs, slack,
+    electrical, record; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's own routing check passes every item on the route as well, and its pending row is gone too. The
+record compares against route-split's figures in runs/signoff.csv, which a whole run with --record renews; that
+did not fit this session, so the record has a pending row. Power at TT from the workload is 76.7 mW.
+
+What this run leaves open
+-------------------------
+
+* Setup: -386.4 ps at SS. The next run should keep AO221 on the critical cones (flow/decompose.tcl at 50 ps,
+  runs/decompose-probe.rst), repair on the global routes with a pass cap, and take the ECO through its route.
+* Hold and slew: the ECO's hold repair and a repair_design on the routed database, neither of which ran here.
+* Clock: the trunk's global routes overflow M6 (207 gcells), the router detours it onto M4 and M5 (1,961
+  segments), and insertion (404.1 ps) and TT clock slew (91.9 ps) follow from it.
+* The whole flow now takes about six hours from synthesis to a sign-off verdict.

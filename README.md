@@ -23,16 +23,19 @@ and west edges, and the ctrl_clk trunk from the southwest corner in red.
 The design is **not signed off**. Run route-s3-full (runs/route-s3-full.rst) gave the first clean detailed
 route of the frozen RTL (659c70f), with the flow of commit 18a8900 (AO221 not used) and the route snapshots of
 2dafa39: the router left no marker after nine passes, in 2 h 21 min at 12 threads with a 41.6 GB peak. Its whole
-`signoff run` judged the first GDS of a clean route:
+`signoff run` (57 minutes at -j 8) judged the first GDS of a clean route and ended `SIGNOFF FAIL papayo_bwr (not
+signed off): 20 passed; failed: gatesim, routing, ir, drc, lvs, slack, electrical, record; open: clocks`:
 
 - Passing now: lock, size, structure, design, placement, crossings, grid, equiv, bench, coverage, mutants (30 of
-  30 and 20 of 20), macros, parasitics, corners, power, exceptions, constrained and sdc; LVS, gate-level
-  simulation, DRC beyond a stock block's rule classes and the static drop pass their items too, and fail only
-  because their pending rows had nothing left under them (the rows are gone).
+  30 and 20 of 20), macros, parasitics, corners, power (76.7 mW), exceptions, constrained, sdc, rtl and goals;
+  LVS, gate-level simulation, routing, DRC beyond a stock block's rule classes and the static drop (1.03% and
+  1.37%) pass their items too, and failed only because their pending rows had nothing left under them (the rows
+  are gone).
 - Failing: setup at SS, -386.4 ps on the pick loop and the window's read entries (2,325 endpoints), and -27.8 ps
   at TT, since this route had no repair on its global routes and its ECO was stopped for time; hold, -14.3 ps at
   FF and -7.0 ps at TT on scan hops between window entries; 2,564 pins over the 0.32 ns slew limit at SS, worst
-  at a window entry's clock-gate clone.
+  at a window entry's clock-gate clone; clock slew at TT, 91.9 ps against 60 ps at 69 pins (open); and the
+  record, since runs/signoff.csv still holds route-split's cell area, setup slack and wire length.
 - Own checks on 6_final.odb: scan shift through all 17 chains and the four-state reset check pass, SLVT 13.0%,
   skew 74.7 ps; ctrl_clk insertion is 404.1 ps against 350 ps, and the clock trunk leaves M6 and M7 in 1,961
   segments where its global routes overflowed M6. Reserved tracks and padding pass.
