@@ -11,12 +11,13 @@ port on the 250 MHz fabric clock. The block is built flat in ASAP7 at 800 MHz wi
 The specification is doc/plan.rst (design, derivations, floorplan and clocking) and doc/interface.rst (ports,
 registers, timing, resets, ordering). doc/design_review.rst answers the review findings.
 
-![Placement by unit, 226.4 x 141.5 um, run route-s2](runs/route-s2-units.png)
+![Placement by unit, 226.4 x 141.5 um, run route-s3](runs/route-s3-units.png)
 
-The picture is the clock-tree database of run route-s2 (RTL of commit 659c70f), drawn by scripts/unit_cells.tcl
-and scripts/unit_picture.py: window blue, accounting green, ingress orange, register control purple, selector red,
-macros dark grey (ingress in the northeast corner, accounting in the southeast), ports black on the north, south
-and west edges, and the ctrl_clk trunk from the southwest corner in red.
+The picture is the clock-tree database of run route-s3 (netlist of commit 18a8900, RTL of 659c70f), which run
+route-s3-full routed clean, drawn by scripts/unit_cells.tcl and scripts/unit_picture.py: window blue, accounting
+green, ingress orange, register control purple, selector red, macros dark grey (ingress in the northeast corner,
+accounting in the southeast), ports black on the north, south and west edges, and the ctrl_clk trunk from the
+southwest corner in red.
 
 ## Status
 
@@ -99,7 +100,7 @@ Tcl and GNU make.
 | `SAMPLE_ODB=DB SAMPLE_BOX="x0 y0 x1 y1" SAMPLE_OUT=DIR openroad -no_init -exit scripts/route_sample.tcl` | Global and detailed route of one window of a placed database, with optional changes in SAMPLE_VARIANT; `MARK_ODB=DIR/sample.odb MARK_RPT=DIR/drc.rpt openroad -no_init -exit scripts/route_marker_cells.tcl` counts its markers by master |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and one Liberty model for each of SS, TT and FF (each in a session of its own), SDC, and a note of what rests on estimates |
-| `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and each model's port setup and hold within 5 ps. On route-split's views it fails 7 of 10 items (signoff/pending, check_views) |
+| `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and each model's port setup and hold within 5 ps. On route-s3-full's views it fails 6 of 10 items, the models' port timing (signoff/pending, check_views) |
 
 `make test` took 77 minutes (4,602 s) in CI at commit 21e88ad, against the 20 minutes CI aims at, and 52
 minutes (3,107 s) at the landing of route-split. Global placement took 16 of the flow's 40 minutes, nearly all in
