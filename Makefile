@@ -73,9 +73,12 @@ route:
 finish: eco
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
-# One timing ECO round on the detailed route. The stamp is newer than
-# 5_2_route.odb only after a round that ended, so the round runs again after
-# a new detailed route or a failed round, and never twice on its own output.
+# The timing ECO on the detailed route: threshold-voltage swaps that keep the
+# routes, then delay cells at the hold endpoints that no swap mended, with a
+# detailed route of the nets they split. The stamp is newer than
+# 5_2_route.odb only after both steps ended, so the ECO runs again after a
+# new detailed route or a failed step. After a failed hold step the swap step
+# runs again on its own output, where it finds nothing left to swap.
 ECO_DONE := $(FLOW_DIR)/5_2_route.eco_done
 
 eco:
@@ -86,6 +89,8 @@ eco:
 $(ECO_DONE): $(FLOW_DIR)/5_2_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@$(call require_line,$(FLOW_DIR)/logs/5_2_eco.log,^eco: done)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_MODE=hold_buffers run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_hold
+	@$(call require_line,$(FLOW_DIR)/logs/5_2_eco_hold.log,^eco: done)
 	touch $@
 
 # The stock gds target leaves out 6_final.sdc, which the views need. Fill and

@@ -10,7 +10,20 @@ if {![env_var_exists_and_non_empty RCX_RULES]} {
 
 set block [ord::get_db_block]
 set routed_db $::env(RESULTS_DIR)/5_2_route.odb
-file copy -force $routed_db $::env(RESULTS_DIR)/5_2_route.pre_eco.odb
+
+# ECO_MODE
+#   vt_swap       threshold-voltage swaps for setup, slew and hold; the
+#                 routes stay as they are (the default)
+#   hold_buffers  delay cells at the hold endpoints that swaps left, with a
+#                 detailed route of the nets they split (run after vt_swap)
+#   reroute       the full repair with a detailed route
+set mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "vt_swap"}]
+if {$mode ni {vt_swap hold_buffers reroute}} {
+    error "eco: ECO_MODE must be vt_swap, hold_buffers or reroute, not $mode"
+}
+set stem [expr {$mode eq "hold_buffers" ? "pre_hold" : "pre_eco"}]
+set pre_db $::env(RESULTS_DIR)/5_2_route.$stem.odb
+file copy -force $routed_db $pre_db
 
 # constraints
 set ::clock_tree_built 1
@@ -41,12 +54,12 @@ proc timing_figures {} {
     return [list [tcl::mathfunc::min {*}$setup] [total_negative_slack -max] [tcl::mathfunc::min {*}$hold]]
 }
 
-extract_corners $routed_db $::env(RESULTS_DIR)/5_2_route.pre_eco.spef
+extract_corners $routed_db $::env(RESULTS_DIR)/5_2_route.$stem.spef
 lassign [timing_figures] setup_wns setup_tns hold_wns
-puts [format "eco: before setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $setup_wns $setup_tns $hold_wns]
+puts [format "eco: before (%s) setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $mode $setup_wns $setup_tns $hold_wns]
 
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-    puts "eco: setup and hold met at every corner, 5_2_route.odb kept as routed"
+if {($setup_wns >= 0 || $mode eq "hold_buffers") && $hold_wns >= 0} {
+    puts "eco: nothing to repair in $mode, 5_2_route.odb kept as it is"
     puts "eco: done"
     exit
 }
@@ -106,10 +119,6 @@ global_route -start_incremental
 # 20 min). The ECO therefore swaps threshold voltages by default, which keeps
 # every cell's outline and pins, so the routes stay as they are. ECO_MODE =
 # reroute runs the full repair with a detailed route.
-set mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "vt_swap"}]
-if {$mode ni {vt_swap reroute}} {
-    error "eco: ECO_MODE must be vt_swap or reroute, not $mode"
-}
 set setup_iterations [expr {[env_var_exists_and_non_empty ECO_SETUP_MAX_ITERATIONS] ? $::env(ECO_SETUP_MAX_ITERATIONS) : 400}]
 
 proc pin_shapes {master} {
@@ -163,15 +172,9 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
-if {$mode eq "vt_swap"} {
-    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-        set_dont_use $::env(DONT_USE_CELLS)
-    }
-    repair_timing_helper -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal -max_iterations $setup_iterations
-
-    # Every cell must keep its place and, if swapped, an equal outline and
-    # equal pin shapes, or the routes would no longer fit.
+# Every cell must keep its place and, if swapped, an equal outline and equal
+# pin shapes, or the routes would no longer fit.
+proc check_routes_kept {block cells} {
     set swapped 0
     set misfits {}
     foreach inst [$block getInsts] {
@@ -199,10 +202,67 @@ if {$mode eq "vt_swap"} {
     if {[llength $misfits]} {
         error "eco: [llength $misfits] changes do not keep the routes, for example [lrange $misfits 0 4]"
     }
+    return $swapped
+}
+
+if {$mode eq "vt_swap"} {
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    set eco_db $::env(RESULTS_DIR)/5_2_route.eco.odb
+    set eco_spef $::env(RESULTS_DIR)/5_2_route.spef
+    set swap_file $::env(RESULTS_DIR)/5_2_route.eco_swaps.txt
+
+    # swaps onto the routed database
+    # A swap in this session, with the global routes loaded, drops the wires
+    # of the nets on the swapped cell (4,019 nets on route-ao221, which LVS
+    # found open). The swaps so far are therefore written to a file and made
+    # on the routed database in a session of its own (flow/eco_apply.tcl),
+    # which writes the database only when every signal net keeps its wire.
+    # That database is extracted, and its parasitics replace the session's.
+    proc write_swapped {block cells swap_file eco_db eco_spef pre_db} {
+        set swapped [check_routes_kept $block $cells]
+        set file [open $swap_file w]
+        foreach inst [$block getInsts] {
+            set master_name [[$inst getMaster] getName]
+            if {[lindex [dict get $cells [$inst getName]] 0] ne $master_name} {
+                puts $file "[$inst getName] $master_name"
+            }
+        }
+        close $file
+        set ::env(ECO_APPLY_FROM) $pre_db
+        set ::env(ECO_APPLY_SWAPS) $swap_file
+        set ::env(ECO_APPLY_TO) $eco_db
+        exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco_apply.tcl >@ stdout 2>@ stderr
+        extract_corners $eco_db $eco_spef
+        return $swapped
+    }
+
+    # setup by faster threshold voltages
+    # repair_timing reads the extracted wires at its start, but estimates
+    # every net that it touches from the global routes, so the slack that it
+    # reaches is not the extracted one. Each round therefore ends with the
+    # swaps written and extracted, and the next round starts from that
+    # extraction. ECO_SETUP_ROUNDS sets the count.
+    set setup_rounds [expr {[env_var_exists_and_non_empty ECO_SETUP_ROUNDS] ? $::env(ECO_SETUP_ROUNDS) : 2}]
+    for {set round 1} {$round <= $setup_rounds} {incr round} {
+        repair_timing_helper -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+            -skip_buffer_removal -max_iterations $setup_iterations
+        set swapped [write_swapped $block $cells $swap_file $eco_db $eco_spef $pre_db]
+        lassign [timing_figures] setup_wns setup_tns hold_wns
+        puts [format "eco: setup round %d, extracted setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps, %d cells swapped so far" \
+            $round $setup_wns $setup_tns $hold_wns $swapped]
+        if {$setup_wns >= 0} {
+            break
+        }
+    }
+
     # slew by faster threshold voltages
     # The driver of a net with a pin over its slew limit takes the next faster
     # threshold voltage (RVT to LVT, LVT to SLVT), a round at a time. Clock
-    # nets are left alone, since a swap there moves the tree's arrivals.
+    # nets are left alone, since a swap there moves the tree's arrivals. The
+    # slew and hold steps read the extraction of the last setup round; a
+    # swap changes only the cell, and its pins' capacitance is read anew.
     set slew_swaps 0
     set sped {}
     for {set round 1} {$round <= 4} {incr round} {
@@ -305,11 +365,9 @@ if {$mode eq "vt_swap"} {
             break
         }
     }
-    puts "eco: $hold_swaps cells slowed for hold; slew is not repaired by swaps"
+    puts "eco: $hold_swaps cells slowed for hold"
 
-    set eco_db $::env(RESULTS_DIR)/5_2_route.eco.odb
-    write_db $eco_db
-    extract_corners $eco_db $::env(RESULTS_DIR)/5_2_route.spef
+    set swapped [write_swapped $block $cells $swap_file $eco_db $eco_spef $pre_db]
     lassign [timing_figures] setup_wns setup_tns hold_wns
     puts [format "eco: after setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps, %d cells swapped in threshold voltage, routes kept" \
         $setup_wns $setup_tns $hold_wns $swapped]
@@ -318,25 +376,38 @@ if {$mode eq "vt_swap"} {
     exit
 }
 
+# hold misses that no swap mends
+# A hold path whose cells are all RVT already, or whose setup slack is under
+# the swap step's guard, needs a delay cell. This mode runs on the database
+# that the swaps wrote, and only the hold buffers and the nets they split are
+# placed and routed again below.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 3}]
+
 
 # repair
 # Setup first, where the slow corner binds, then hold, where the fast one does.
 # Repair starts from the extracted parasitics, but every net that it changes
 # is estimated from the global routes, which are slower than the extraction.
 # A move can therefore look worse to it than it is after routing.
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
+if {$mode eq "reroute"} {
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    # Slew and capacitance first: no repair had seen the nets since the tree on
+    # route-s3-full, and 2,564 pins there broke the slow corner's slew limit.
+    repair_design_helper
+    # The setup repair is capped in iterations (the Iter column of its table),
+    # because on the global routes of route-s3 it moved less than a picosecond in
+    # its last 400 of 1,510 iterations, and on the extracted route-s3-full it was
+    # within 2 ps of its best from iteration 400 to 620. A pass cap
+    # (-max_passes) counts per endpoint and did not stop it.
+    repair_timing_helper -setup -max_iterations $setup_iterations
+    repair_timing_helper -hold
+} else {
+    # Only the endpoints under the ECO's hold margin get buffers, and setup
+    # keeps its margin of 0, as repair_timing holds it.
+    log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 }
-# Slew and capacitance first: no repair had seen the nets since the tree on
-# route-s3-full, and 2,564 pins there broke the slow corner's slew limit.
-repair_design_helper
-# The setup repair is capped in iterations (the Iter column of its table),
-# because on the global routes of route-s3 it moved less than a picosecond in
-# its last 400 of 1,510 iterations, and on the extracted route-s3-full it was
-# within 2 ps of its best from iteration 400 to 620. A pass cap
-# (-max_passes) counts per endpoint and did not stop it.
-repair_timing_helper -setup -max_iterations $setup_iterations
-repair_timing_helper -hold
 
 # legalization of new and resized cells
 # Every cell that repair left as it was is locked, so the legalizer moves only
@@ -402,6 +473,18 @@ foreach net [$block getNets] {
         dict set reroute $name $net
     }
 }
+
+# A net that lost its wire in this session (a cell swapped with the global
+# routes loaded drops the wires of its nets) is routed again too.
+set wireless 0
+foreach net [$block getNets] {
+    if {[signal_net $net] && [llength [net_pins $net]] >= 2 && [$net getWire] eq "NULL"
+        && ![dict exists $reroute [$net getName]]} {
+        dict set reroute [$net getName] $net
+        incr wireless
+    }
+}
+puts "eco: [dict size $reroute] nets to route again, $wireless of them only for a lost wire"
 
 proc destroy_wire {net} {
     set wire [$net getWire]
@@ -495,6 +578,15 @@ if {$failed} {
 
 if {![design_is_routed]} {
     error "eco: nets are left unrouted after the ECO"
+}
+set unrouted {}
+foreach net [$block getNets] {
+    if {[signal_net $net] && [llength [net_pins $net]] >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] signal nets have no wire after the detailed route, for example [lrange $unrouted 0 4]"
 }
 global_connect
 
