@@ -160,7 +160,7 @@ The flag lags ``vnow`` by one cycle, and in that cycle ``vnow`` may just have ju
 to 6,488,064 ahead of it, a spread of 12,976,128.
 
 With 25 bits half the range is 2^24 = 16,777,216, which covers that spread at 96 entries but not at 160, where 163
-live requests give a spread of 21,364,736. We keep 26 bits, whose half range of 2^25 = 33,554,432 covers every
+live requests give a spread of 21,364,736. The design keeps 26 bits, whose half range of 2^25 = 33,554,432 covers every
 accepted depth. That makes every comparison between unflagged entries, new entries and ``vnow`` correct.
 
 Last finish
@@ -268,7 +268,7 @@ finish time can follow a read with a later one by the reads it takes to move ``v
 
 An order over both directions would follow virtual time exactly. It was built first, as a matrix over all 96 entries
 (4,560 bits), and it more than doubled the wire of the window: global routing of that netlist needed 61% of every M2
-to M7 track and the detailed router could not finish (runs/route-frozen.rst). We went back to two matrices of 2,016
+to M7 track and the detailed router could not finish (runs/route-frozen.rst). The design went back to two matrices of 2,016
 and 496 bits, with the rank compare after them, in a core sized for that netlist (see Outline).
 
 Bit (*i*, *j*) of the order matrix says that entry *i* precedes entry *j*. Both bits of a pair are kept as one stored
@@ -313,7 +313,7 @@ The budget at SS is:
      - about 1,020
 
 The first sketch did the level choice in series: gather, mask, one OR over 64 entries per level, the choice of the
-highest non-empty level, and then the matrix within it. That came to about 1.25 ns in LVT. We take the level choice
+highest non-empty level, and then the matrix within it. That came to about 1.25 ns in LVT. The design takes the level choice
 off the serial path by folding it into the pairwise term. Entry *j* beats entry *i* when its level is higher, or the
 level is equal and *j* precedes *i* in the matrix. The term is formed from registered level, hit and matrix bits, so
 it is settled about 120 ps after the clock, long before the eligibility arrives. The pick for entry *i* is then
@@ -606,7 +606,7 @@ Size
 The requirements estimate about 50,000 cells: 26,000 in the window, 12,000 in the selector and 12,000 in the rest,
 with 128 entries planned and 96 to 160 accepted after trial synthesis. Counting the structures of this plan gives
 more. With one order over both directions, *N* entries have *N* (*N* - 1) / 2 pairs, each with a stored matrix bit
-and a folded level term. We model the window as 176 cells per entry and 2.1 per pair, the selector as 30 per entry
+and a folded level term. The model takes the window as 176 cells per entry and 2.1 per pair, the selector as 30 per entry
 and 5.5 per pair, and the rest as 12,000 cells with 3,000 flops.
 
 .. list-table::
@@ -916,9 +916,9 @@ to vertical M7 straps above them, then to horizontal M8 and vertical M9 straps. 
 reserved tracks. The block's power pins are its M9 straps.
 
 Static IR drop must stay within 3% on VDD and on VSS, 21 mV at the typical 0.7 V. Each macro is taken at 1.5 mW
-(12 mW for eight). For the standard cells we plan with 40 mW. That is generous, since 15,500 flops clocked every
+(12 mW for eight). The plan allows 40 mW for the standard cells. That is generous, since 15,500 flops clocked every
 cycle at about 1.3 fJ each draw 16 mW. Spread over the 22,900 um\ :sup:`2` of the core outside the macros at 128
-entries it is 2.5 uA/um\ :sup:`2`, and we take twice that, 5 uA/um\ :sup:`2`, for the window region. These are
+entries it is 2.5 uA/um\ :sup:`2`, and the plan takes twice that, 5 uA/um\ :sup:`2`, for the window region. These are
 estimates until the activity of the workload is available. Wire and via resistances are the platform's extraction
 values.
 
@@ -948,7 +948,7 @@ values.
      -
      - at most 21
 
-With this current a 3 mV share for the rails alone would allow straps 25 um apart. We use a pitch of 5.4 um so
+With this current a 3 mV share for the rails alone would allow straps 25 um apart. The grid uses a pitch of 5.4 um so
 that every macro, the narrowest being 6.08 um, is crossed by at least one VDD and one VSS strap. The grid is
 checked with check_power_grid, and its drop estimated, at the floorplan stage in CI. Sign-off then checks the
 grid, the macros' supply pins and the static drop on the routed database.

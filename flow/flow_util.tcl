@@ -278,3 +278,62 @@ proc pad_wide_cells {} {
     puts "padding: [llength $padded] of [dict size $masters] core masters have five or more signal pins"
     return $padded
 }
+
+# densest window of the standard-cell area
+# Cell area (macros and fillers left out) is binned on a grid of STEP um and
+# summed over windows of W by H um, and the densest window is returned as
+# {x y density}, its lower left corner in um. route-ao221's router stalled
+# for six passes in one 16 x 9 um window at 80%, against 55.6% over the core.
+proc density_peak {block {width 16.0} {height 9.0} {step 1.0}} {
+    lassign [core_box $block] x0 y0 x1 y1
+    set nx [expr {int(ceil(($x1 - $x0) / $step))}]
+    set ny [expr {int(ceil(($y1 - $y0) / $step))}]
+    array set bins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set bx0 [dbu_to_um [$box xMin]]
+        set by0 [dbu_to_um [$box yMin]]
+        set bx1 [dbu_to_um [$box xMax]]
+        set by1 [dbu_to_um [$box yMax]]
+        for {set i [expr {int(($bx0 - $x0) / $step)}]} {$i * $step + $x0 < $bx1 && $i < $nx} {incr i} {
+            set lo [expr {max($bx0, $x0 + $i * $step)}]
+            set hi [expr {min($bx1, $x0 + ($i + 1) * $step)}]
+            for {set j [expr {int(($by0 - $y0) / $step)}]} {$j * $step + $y0 < $by1 && $j < $ny} {incr j} {
+                set blo [expr {max($by0, $y0 + $j * $step)}]
+                set bhi [expr {min($by1, $y0 + ($j + 1) * $step)}]
+                set area [expr {($hi - $lo) * ($bhi - $blo)}]
+                if {$area > 0} {
+                    if {[info exists bins($i,$j)]} {
+                        set bins($i,$j) [expr {$bins($i,$j) + $area}]
+                    } else {
+                        set bins($i,$j) $area
+                    }
+                }
+            }
+        }
+    }
+    set wx [expr {int(round($width / $step))}]
+    set wy [expr {int(round($height / $step))}]
+    set best [list 0 0 0.0]
+    for {set i 0} {$i + $wx <= $nx} {incr i} {
+        for {set j 0} {$j + $wy <= $ny} {incr j} {
+            set sum 0.0
+            for {set a $i} {$a < $i + $wx} {incr a} {
+                for {set b $j} {$b < $j + $wy} {incr b} {
+                    if {[info exists bins($a,$b)]} {
+                        set sum [expr {$sum + $bins($a,$b)}]
+                    }
+                }
+            }
+            set density [expr {$sum / ($width * $height)}]
+            if {$density > [lindex $best 2]} {
+                set best [list [expr {$x0 + $i * $step}] [expr {$y0 + $j * $step}] $density]
+            }
+        }
+    }
+    return $best
+}

@@ -71,7 +71,7 @@ From the logs::
     [INFO GRT-0303] Global routing runtime = 00:19:54
 
 The two-corner flow places at -69.7 ps where the one-corner flow of run place-96 placed at -48.6 ps. The
-repair after the tree closes setup, so we keep the two corners, which the hold repair needs.
+repair after the tree closes setup, so the flow keeps the two corners, which the hold repair needs.
 
 The stock timing repair after global routing buffers a large net one repeater at a time and reroutes after
 each, and on this design it had not finished its first net after 13 minutes. That run was stopped, and the

@@ -2,9 +2,20 @@ ECO rounds on route-s3-full
 ===========================
 
 Route-s3-full ended with a clean detailed route and -386.3 ps of setup at SS, because its global routes had no
-repair and its ECO had been stopped. We ran the ECO stage (flow/eco.tcl) twice more on that routed database
+repair and its ECO had been stopped. The ECO stage (flow/eco.tcl) ran twice more on that routed database
 (5_2_route.odb of flow 18a8900, RTL 659c70f, AO221 not used), first with the full repair and a detailed route,
 then with threshold-voltage swaps alone.
+
+.. warning::
+
+   The swap rounds' figures below are void. A swap made in the ECO session, with the global routes loaded,
+   drops the wires of every net on the swapped cell, and the database that these rounds wrote
+   (build/eco-s3/5_2_route.odb) has 7,374 of 106,120 signal nets without a wire. Their extraction therefore
+   left those nets without wire parasitics, and the +4.4 ps of setup, the -5.8 ps of hold and the slew counts
+   read on it are too good by an amount that was not measured. The loss was found by sign-off's LVS on
+   route-ao221's ECO (runs/eco-ao221.rst), which also gives the fix: the swaps are now made on the routed
+   database in a session of its own (flow/eco_apply.tcl), which refuses to write a database with a net
+   without its wire.
 
 Full repair with a detailed route (stopped)
 -------------------------------------------
@@ -29,7 +40,7 @@ route that followed was no incremental one::
 Track assignment took every net of the block, and the first pass found as many markers as on a fresh route
 (67,157 in route-s3-full's pass 0). The first attempt also stopped at 70% of that pass on a pin without access
 point, which the script's retry handled. A round of this kind costs a whole detailed route (2 h 20 min and
-43 GB here), so we stopped it after 60 minutes of routing. 5_2_route.odb stayed as routed.
+43 GB here), so it was stopped after 60 minutes of routing. 5_2_route.odb stayed as routed.
 
 Threshold-voltage swaps alone
 -----------------------------
@@ -73,7 +84,7 @@ pin shapes, then extraction. On a copy of the same routed database, at 4 threads
      - 2,868 swapped
      - 23 min, 5.9 GB
 
-The repair estimated -124.2 ps at its end and the extraction read -12.2 ps. We take it that the repair
+The repair estimated -124.2 ps at its end and the extraction read -12.2 ps. The reading here was that the repair
 re-estimates each net on a swapped cell from its global route rather than keeping the extracted one, so its own
 table understates what a swap gains; this was not traced in the tool. The setup figures are the flow's own extraction at SS with propagated clocks; this round had
 no fill, GDS or sign-off run. Hold and slew are as routed, since swaps alone neither add nor move a cell.

@@ -8,7 +8,7 @@ timing of the pick loop), DR-9 (grid check and drop at the floorplan) and DR-11 
 Floorplan
 ---------
 
-The die is 216.000 by 135.000 um (aspect 1.600) and the core is inset 2.16 um. We sized it from the
+The die is 216.000 by 135.000 um (aspect 1.600) and the core is inset 2.16 um. It was sized from the
 synthesized netlist: 11,883 um2 of cells, 950 um2 for the SDFH swap of 13,027 flops, about 146 um2 of taps and
 1,524 um2 of macros, 14,502 um2 in all, which at 52% asks for 27,890 um2 of core. The height was then rounded
 to 500 rows so that the macro pins of both rows land on M4 tracks. The four ingress macros sit flush with the

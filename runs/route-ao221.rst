@@ -120,6 +120,11 @@ route's timing on extracted wires::
 The global routes had read -8.8 ps after their repair, so the detailed route lost about 130 ps on the pick
 loop, as route-s3-full's did (-217.8 ps on its unrepaired global routes, -386.3 ps extracted).
 
+.. warning::
+
+   The swap round's figures below are void: its swaps, made in a session with the global routes loaded, dropped
+   the wires of the nets on every swapped cell, so the extraction missed those nets (runs/eco-ao221.rst).
+
 The whole swap round (flow/eco.tcl of 875cc5f) then ran on that copy::
 
     [INFO RSZ-0051] Resized 1450 instances: 0 up, 0 up match, 0 down, 1450 VT
@@ -140,14 +145,46 @@ ps). The script does not do that yet.
    The route after pass 16 (drt_iter16.odb), drawn by scripts/layout_image.tcl at 480 pixels with the supply
    nets hidden.
 
+A sample of the patch
+---------------------
+
+scripts/route_sample.tcl cut the window from x = 98 to 130 um and y = 62 to 87 um out of this run's global-route
+database (5_1_grt.odb: 3,598 cells kept, every net that leaves the window dropped) and routed it alone at 4
+threads, as the flow sets global and detailed routing::
+
+    sample: 108815 cells removed, 3598 kept, 3457 nets kept, 104366 dropped
+    [INFO DRT-0199]   Number of violations = 1067.
+    [INFO DRT-0199]   Number of violations = 152.
+    [INFO DRT-0199]   Number of violations = 88.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    sample: detailed route 512 s
+
+The window alone routes clean in five passes (9.3 minutes, 3.7 GB), so its cells and their pins do not stall the
+router by themselves: the tail of the whole block needs the wires that pass through the patch, which a sample
+drops. A fix for the tail can therefore be judged only on the whole block, in the router's later passes, and no
+such run fitted the session after this one.
+
 What this run leaves
 --------------------
 
 * Setup: AO221 on the critical cones and the capped repair give -8.8 ps on the global routes, against -75 ps
-  and more for route-s3. The threshold-voltage ECO (runs/eco-s3.rst) took route-s3-full from -386.3 to +4.4 ps
-  on its extraction, so it is expected to close this route too, which remains to be shown.
+  and more for route-s3. The threshold-voltage swaps, applied so that every wire is kept, take the clean route
+  from -142.0 to -98.5 ps on extraction (runs/eco-ao221.rst); eco-s3's +4.4 ps was void.
 * Routing: the patch at (106 to 122, 70 to 79) um holds 700 cells with 115.3 um2 of cell area in its 144 um2,
   80% against 55.6% over the core (pass 16's database). Among them are 48 BUFx12f and 20 ICGx4, the buffers and
   gates of the window's gated clocks, beside 90 flops and the comparators' MAJx2 (76) and XNOR2x2 (55). The tree
   builder piles its big buffers into that spot, so the next run should spread them (padding on the clock
   buffers, or a density cap where the tree lands) before the router meets them.
+
+Rebuilt from the committed files
+--------------------------------
+
+The build folder of this run was lost with its machine. ``make grt`` from the committed files of 2f3a177 (flow
+unchanged since 4fb12a3) on a new machine, at the pinned thread counts, took 92.8 minutes from synthesis to the
+end of global routing and repeated the global-route figures exactly::
+
+    global route: setup WNS -8.8 ps, TNS -16 ps, hold WNS 8.0 ps, utilization 55.6%
+
+Global routing took 2,034 s with a 4.3 GB peak. The detailed route (3 h 47 min) did not fit the rest of that
+session.

@@ -22,7 +22,7 @@ The router's guides gave the trunk a horizontal M4 run from x = 83.8 to 106.6 um
 -clock M6-M7`` is not a hard range in this router: where signal wires fill M6, a clock net's horizontal
 segments go lower. With signals kept to M2 to M5 (``set_routing_layers -signal M2-M5 -clock M6-M7``) the
 route converged after 12 extra iterations with no overflow, and the guides off M6 and M7 fell to 207, around
-the roots of the two trees, where their first nets meet. We let the check warn instead of stopping, since
+the roots of the two trees, where their first nets meet. The check was set to warn instead of stopping, since
 the rule report judges the routed wires, and went on from the database that the check had written.
 
 The detailed router then refused a guide on M6 (``DRT-0155 Guide in net _003002_ uses layer M6 (12) that

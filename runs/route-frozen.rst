@@ -19,7 +19,7 @@ stayed high and hardly moved between passes, almost all of it horizontal and ove
     congestion after  5 passes: 11,294 gcells, overflow 21,088 (horizontal 17,902, vertical 3,186)
     congestion after 10 passes: 11,254 gcells, overflow 18,203 (horizontal 14,466, vertical 3,737)
 
-We stopped it there. Only M2 and M3 serve pin access, and the reserved tracks of M5 and M6 are obstructed in
+The run was stopped there. Only M2 and M3 serve pin access, and the reserved tracks of M5 and M6 are obstructed in
 the floorplan already, so the second attempt derated M4 to M7 by a tenth. It fell to 4,430 after five passes
 and 1,740 after ten, but after its fifteenth pass the stock step routes once more, incrementally and without
 ``-allow_congestion``, and stopped there with GRT-0116 after 100 minutes, writing no database. The hook before
@@ -93,7 +93,7 @@ on the command line) showed how the pass went on::
     Completing 30% with 91437 violations.    elapsed time = 00:21:39, memory = 34080.28 (MB).
 
 Memory grew by 6 to 11 GB for every tenth of the pass, and the machine has 47 GB, so the pass would have been
-killed for memory before reaching half way. We stopped it at 30%. The trial netlist's first pass had ended with
+killed for memory before reaching half way. It was stopped at 30%. The trial netlist's first pass had ended with
 95,262 violations in all on M2 to M5; this one had 91,437 after less than a third.
 
 flow/post_detail_route.tcl, which writes the routed database ahead of the step's antenna check, has therefore
@@ -101,7 +101,7 @@ not run yet. So this pass reached no routed database, no fill and no GDS, and th
 routed wires, ``make views`` on a routed database and the final-netlist checks did not run. The scan-shift
 and clock scripts were run on the global-route database (below).
 
-What this tells us
+What this shows
 ------------------
 
 The routed wire does not fit the outline. Global routing counts 2.52 m of wire (2,522,076 um) in a core of

@@ -2,7 +2,7 @@ Pin access of AO221 and a flow without it
 =========================================
 
 The first detailed pass of every earlier run left 67,000 to 78,000 markers, most of them M2 end-of-line
-keep-out at pin access (runs/route-pads.rst, runs/route-s2.rst). A full pass takes about 40 minutes, so we cut a
+keep-out at pin access (runs/route-pads.rst, runs/route-s2.rst). A full pass takes about 40 minutes, so scripts/route_sample.tcl cut a
 window out of a placed database and routed only that window, which takes a few minutes and shows which cells
 the markers sit on.
 

@@ -214,7 +214,7 @@ gds target also wrote 6_final.sdc. scripts/check_floorplan.tcl was also run on 6
 for: its padding and scan items fail there because fillers take every free site and hold buffers sit in the
 chains, and its tracks item agrees with the rule report.
 
-What this tells us
+What this shows
 ------------------
 
 The split order fixed the capacity problem: global routing now converges with no overflow, with half the wire.

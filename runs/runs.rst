@@ -207,3 +207,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - 74,763 after pass 0, 4,840 after pass 3, 33 after pass 16, 0 after pass 20 (router)
      - 14,198 (placement)
      - route-ao221.rst
+   * - eco-ao221
+     - 875cc5f, then 2f3a177 (ECO on route-ao221's clean route)
+     - ECO, fill, GDS and sign-off up to LVS (stopped); the fixed swaps through one setup round
+     - -142.0 before; +5.1 read by the first round (void, 4,019 nets without wire); -98.5 (extracted, swaps that keep the wires)
+     - -56.0 before, -16.5 after
+     - -7.7 before, -7.4 after the first round of the fixed stage
+     - \-
+     - sign-off LVS: 4,019 of 107,825 nets open after the first round
+     - \-
+     - eco-ao221.rst

@@ -56,7 +56,7 @@ pairwise level terms grow with the square of the entries per direction. At 128 e
 times the planned size.
 
 Of the accepted depths, 96 entries (64 read, 32 write) comes nearest 50,000 cells, and 160 would land near
-190,000 by the same scaling. We set ``WRITE_ENTRIES = 32`` (commit c62da3b). The second write descriptor
+190,000 by the same scaling. ``WRITE_ENTRIES`` became 32 (commit c62da3b). The second write descriptor
 macro goes away with it, so the block has eight fakeregfile macros. The resynthesized netlist at 96 entries:
 
 .. list-table::
