@@ -41,11 +41,10 @@ signed off): 20 passed; failed: gatesim, routing, ir, drc, lvs, slack, electrica
   skew 74.7 ps; ctrl_clk insertion is 404.1 ps against 350 ps, and the clock trunk leaves M6 and M7 in 1,961
   segments where its global routes overflowed M6. Reserved tracks and padding pass.
 
-Since that run, the ECO stage swaps threshold voltages and keeps the route, because its full repair made the
-router reroute the whole block (runs/eco-s3.rst). Two such rounds on route-s3-full's route took setup at SS from
--386.3 to +4.4 ps and hold from -14.3 to -5.8 ps on the flow's own extraction, and a third round took the slew
-misses the flow counts from 1,306 pins to 396. Those rounds had no fill, GDS or sign-off run, so the sign-off
-verdict above still stands for the design.
+Since that run, the ECO stage swaps threshold voltages instead of a full repair, because its full repair made
+the router reroute the whole block (runs/eco-s3.rst). Its swaps, made with the global routes loaded, dropped the
+wires of the nets on each swapped cell: eco-s3's database had 7,374 signal nets without a wire, so its +4.4 ps of
+setup and -5.8 ps of hold are void (runs/eco-ao221.rst). The verdict above stands for the design.
 
 Run route-ao221 (runs/route-ao221.rst) is the flow of 4fb12a3, whose stages up to routing this commit still has: AO221 mapped again and split
 by flow/decompose.tcl wherever it has 50 ps of slack, and a repair on the global routes capped at 400
@@ -54,18 +53,23 @@ after a 14-minute repair (route-s3: -75 ps after 60 minutes), with no overflow. 
 more slowly than route-s3-full's (4,840 markers after pass 3 against 812) and stood at 33 markers after pass 16,
 3 h 22 min in, all but one in a patch of about 16 by 9 um near the middle of the die, and it ended clean after pass 20,
 3 h 47 min in, with a 42.5 GB peak. On extracted wires pass 16 read -141.4 ps of setup and -7.7 ps of hold,
-before any ECO, and a swap round on that copy read -9.5 ps of setup but -16.8 ps of hold, since its hold step
-judged the paths on the repair's estimates rather than on extracted wires. The flow's ECO on the clean route,
-its GDS and a sign-off run had not ended when these figures were written.
+before any ECO. The clean route read -142.0 ps before its ECO. That ECO (flow/eco.tcl of 875cc5f) read +5.1 ps,
+but sign-off's LVS then found 4,019 of 107,825 nets open: the swaps had dropped their wires, and the whole run was
+stopped with no record. Commit 2f3a177 replays the swap list on the routed database in a session of its own
+(flow/eco_apply.tcl), which refuses a database with a net lacking its wire; the same swaps, applied that way and
+extracted, read -98.5 ps of setup (TNS -17.6 ns) and +0.8 ps of hold, and the committed stage's first round read
+-98.5 ps and -7.4 ps. Its later rounds and its hold step had not ended when the machine that held the route was
+shut down, so the fixed stage has not run to its end on the whole block (runs/eco-ao221.rst). `make grt` from the
+committed files repeated the global-route figures exactly on a new machine (92.8 minutes).
 
 signoff/pending lists every miss with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -386.4 ps by sign-off on the clean route (no repair on its global routes, ECO stopped); -27.8 ps at TT. After threshold-voltage swaps on that route: +4.4 ps on the flow's extraction (no sign-off run). AO221 mapped and split: -43.0 ps at placement, -8.8 ps on the global routes | route-s3-full, flow of 18a8900 + 2dafa39; eco-s3, 6cd8735; route-ao221, 4fb12a3 |
-| Hold at FF, 10 ps uncertainty | WNS >= 0 | -14.3 ps at FF and -7.0 ps at TT by sign-off on the clean route (scan hops, 1,484 hold buffers, no ECO); -5.8 ps on the flow's extraction after swaps to slower cells (37 scan hops left whose cells are all RVT) | route-s3-full, flow of 18a8900 + 2dafa39; eco-s3, 6cd8735 |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -386.4 ps by sign-off on the clean route (no repair on its global routes, ECO stopped); -27.8 ps at TT. AO221 mapped and split: -43.0 ps at placement, -8.8 ps on the global routes, -142.0 ps extracted on the clean route, -98.5 ps after threshold-voltage swaps that keep the wires (flow's extraction, no sign-off run; eco-s3's +4.4 ps was void) | route-s3-full, flow of 18a8900 + 2dafa39; route-ao221, 4fb12a3; eco-ao221, 2f3a177 |
+| Hold at FF, 10 ps uncertainty | WNS >= 0 | -14.3 ps at FF and -7.0 ps at TT by sign-off on the clean route (scan hops, 1,484 hold buffers, no ECO); -7.7 ps extracted on route-ao221's clean route before its ECO, -7.4 ps after the fixed ECO's first round, +0.8 ps after the same swaps with the first round's hold swaps (flow's extraction; eco-s3's -5.8 ps was void) | route-s3-full, flow of 18a8900 + 2dafa39; eco-ao221, 2f3a177 |
 | Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions pass in route-s3-full's whole run | route-s3-full |
-| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 404.1 ps and 74.7 ps skew on the clean route (scripts/clock_report.tcl, trunk detoured off M6 where its global routes overflowed); best 364.3 ps on route-split's routed database (insertion not met) | route-s3-full, flow of 18a8900 + 2dafa39; route-split |
+| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 404.1 ps and 74.7 ps skew on the clean route (scripts/clock_report.tcl, trunk detoured off M6 where its global routes overflowed); 378.1 ps and 73.5 ps on route-ao221's clean route after its first ECO (clock nets not swapped); best 364.3 ps on route-split's routed database (insertion not met) | route-s3-full, flow of 18a8900 + 2dafa39; route-split |
 | SLVT share | at most 35% of cells | 13.0% on the clean route | route-s3-full, flow of 18a8900 + 2dafa39 |
 | Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD, 1.37% VSS by sign-off on the clean route (estimate near the macros) | route-s3-full, flow of 18a8900 + 2dafa39 |
 | Outline | at most 32,027 um2, aspect 1.6 | 226.368 x 141.480 um = 32,027 um2, aspect 1.600 | route-s2 |
@@ -149,14 +153,21 @@ clock tree, so a user of the constraints needs that file too.
   first three passes. With AO221 mapped (route-ao221) it took 3 h 47 min and 21 passes, the tail stalling in
   the thirties in one crowded patch of clock buffers, so a flow from synthesis to a whole sign-off run does not
   fit a session on this machine yet.
-- The ECO's hold step judges paths after the setup and slew swaps on the repair's re-estimated nets, not on
-  extracted wires, so one round can leave hold worse than it found it (route-ao221: -7.7 to -16.8 ps). A second
-  round on the extracted result did better on eco-s3 (-14.8 to -5.8 ps).
-- A detailed route after an ECO that adds or moves cells reroutes the whole block in this OpenROAD (69,750
-  markers by 60% of the first pass, runs/eco-s3.rst), so the ECO swaps threshold voltages only, and slew and
-  hold misses that need new cells must be repaired on the global routes, before detailed routing.
-- Clock insertion is 404.1 ps on the clean route and 364.3 ps at best (route-split), against 350 ps; skew is met.
-- The clock trunk leaves M6 and M7 in 1,961 segments on the clean route, where its global routes overflowed M6.
+- Threshold-voltage swaps made through the resizer in a session with the global routes loaded drop the wires of
+  the nets on the swapped cells (runs/eco-ao221.rst). The ECO now replays its swaps on the routed database alone
+  and refuses a database with a net lacking its wire, but the fixed stage has run only through its first setup
+  round on the whole block (-98.5 ps at SS), and its hold step, which adds delay cells and reroutes the nets they
+  split, has not run to its end on the whole block, so its time and memory are not known.
+- The detailed route loses about 130 ps of setup on the pick loop against the global routes after their repair
+  (-8.8 to -142.0 ps on route-ao221). Its cause, whether the estimates' layer resistance and capacitance or the
+  routes' detours, has not been measured.
+- A detailed route after an ECO that adds or moves cells rerouted the whole block in this OpenROAD (69,750
+  markers by 60% of the first pass, runs/eco-s3.rst). The hold step therefore routes only the nets that its delay
+  cells split, plus any net without a wire; whether that route stays local on the whole block is not yet shown.
+- Clock insertion is 404.1 ps on route-s3-full's clean route, 378.1 ps on route-ao221's and 364.3 ps at best
+  (route-split), against 350 ps; skew is met.
+- The clock trunk leaves M6 and M7 in 1,961 segments on route-s3-full's clean route and 2,154 on route-ao221's,
+  where its global routes overflowed M6.
 - Across directions, virtual-time order holds only to within the behind flag (doc/plan.rst, Selection and
   levels): a write with an earlier finish time can follow reads with later ones until ``vnow`` passes it.
 - The DR-17 case (fab_reset_write) passes on the RTL before the fix as well, because the hazard needs a
