@@ -86,8 +86,8 @@ What this run leaves
   +4.4 ps that eco-s3 appeared to show. The loss between the global routes (-8.8 ps) and the detailed route is
   the class to fix at its cause: the estimates that placement and the global-route repair work on are about 130 ps
   too optimistic on the pick loop. Whether the platform's layer resistance and capacitance for estimates
-  understate the extraction, and on which layers, was to be read from a comparison of the two on the worst paths;
-  that probe did not run to its end.
+  understate the extraction was measured on a routed sample only (next section); the comparison on the worst
+  paths of the whole block did not run.
 * Clock figures on the first round's database (its clock nets were not swapped, so their wires and extraction
   are intact), by scripts/clock_report.tcl and the rule report: ctrl_clk flop insertion 378.1 ps and macro
   insertion 380.6 ps at SS against 350 ps, skew 73.5 ps (flops) and 14.4 ps (macros), register skew 76.1 ps;
@@ -95,3 +95,23 @@ What this run leaves
   ctrl_clk_trunk_1 on M5 at y = 25.668 um). SLVT share 18.6%, scan shift through all 17 chains, the reset checks
   and the padding check passed on it.
 * Sign-off, a renewed record and the views need a new detailed route with the fixed ECO.
+
+The estimate's unit values against the extraction
+-------------------------------------------------
+
+scripts/rc_correlation.tcl decodes each signal net's detailed wire into its length per layer, charges it with the
+platform's set_layer_rc values (what the flow's estimates use) and compares that with the flow's extraction
+(rcx_patterns.rules, coupling included) of the same wires. It ran on the routed sample of the stalled patch
+(scripts/route_sample.tcl, box 98 62 130 87 um of the rebuilt 5_1_grt.odb, five passes to 0 markers, 10.4
+minutes and 3.6 GB at 4 threads)::
+
+    rc_correlation: 2150 nets, 19765.1 um of wire
+    rc_correlation: capacitance estimated 3436.96 fF, extracted 3594.66 fF, ratio 1.046
+    rc_correlation: resistance estimated 1222.98 kOhm, extracted 1103.48 kOhm, ratio 0.902
+
+By length, nets of 1 to 5 um read 1.036 and 0.907, 5 to 20 um 1.044 and 0.893, and longer ones 1.049 and 0.908
+(capacitance and resistance). On the same wires the estimate's unit values are within 5% of the extraction in
+capacitance and 10% pessimistic in resistance, so they do not explain a loss of about 130 ps. What remains to be
+measured is the other half: the detailed route's length and layers against the global route's on the pick loop's
+nets, which a sample of this window does not hold (the window is the stalled patch, not the pick loop's path),
+and the nets that the global-route repair sized against estimates that differ from the final wires.
