@@ -116,7 +116,7 @@ Tcl and GNU make.
 | `make eco` | The timing ECO round on the detailed route (flow/eco.tcl): extraction, then, where setup or hold fails, threshold-voltage swaps that keep every outline and pin, so the route stays as it is (setup by repair_timing's vt_swap move, hold by slowing cells whose setup paths keep 30 ps). `ECO_MODE=reroute` runs the full repair with a detailed route instead, which reroutes the whole block (runs/eco-s3.rst). `make gds` and `make finish` run it first |
 | `SAMPLE_ODB=DB SAMPLE_BOX="x0 y0 x1 y1" SAMPLE_OUT=DIR openroad -no_init -exit scripts/route_sample.tcl` | Global and detailed route of one window of a placed database, with optional changes in SAMPLE_VARIANT; `MARK_ODB=DIR/sample.odb MARK_RPT=DIR/drc.rpt openroad -no_init -exit scripts/route_marker_cells.tcl` counts its markers by master |
 | `FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit tests/eco_swap_masters.tcl` | The ECO's swap procedures against the platform LEFs (threshold-voltage swaps keep pins, drive changes do not, and each step goes the right way); `ECO_SCRIPT=tests/cases/eco_swap_wrong_direction.tcl` feeds it a bad copy, which fails |
-| `RC_ODB=DB [RC_OUT=TSV] openroad -no_init -no_splash -exit scripts/rc_correlation.tcl` | Probe: each signal net's detailed wire charged with the platform's estimate values against the flow's extraction of the same wire (runs/eco-ao221.rst) |
+| `RC_ODB=DB [RC_OUT=TSV] openroad -no_init -no_splash -exit scripts/rc_correlation.tcl` | Probe: each signal net's detailed wire charged with the platform's estimate values against the flow's extraction of the same wire (runs/eco-ao221.rst); on a database without detailed wires (5_1_grt.odb) it fails, exit 1 |
 | `ECO_TEST_ODB=DB openroad -no_init -no_splash -exit tests/eco_apply_wires.tcl` | flow/eco_apply.tcl on a routed database: ten threshold-voltage swaps keep every wire and the database is written, and a database with one destroyed wire is refused; `ECO_APPLY_SCRIPT=tests/cases/eco_apply_no_wire_check.tcl` feeds it a copy without the wire check, which fails (2 items, exit 1). Last run on route-ao221's routed database before its ECO; that database is not kept |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and a late and an early Liberty model for each of SS, TT and FF (each corner in a session of its own), SDC, and a note of what rests on estimates |
