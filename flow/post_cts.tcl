@@ -116,10 +116,29 @@ foreach inst [$block getInsts] {
 }
 puts "post_cts: $hold_buffers hold buffers"
 
+# clock cell padding
+# The builder grows the tree from the root point in the middle of the window
+# region and piles its big buffers and the gates of the gated branches there:
+# route-ao221's router stalled for six passes in the 16 x 9 um window
+# around that point, 80% full against 55.6% over the core, with 48 BUFx12f and
+# 20 ICGx4 in it (runs/route-ao221.rst). Two sites of padding on each side of
+# every buffer and gate of the ctrl_clk tree make the legalizer below spread
+# them and leave pin access beside them. The padding lives in this session
+# only; later legalizing steps move no cell that is already legal.
+set densest [density_peak $block]
+puts [format "post_cts: densest 16 x 9 um window at (%.0f, %.0f) um, %.1f%% before padding the clock cells" \
+    [lindex $densest 0] [lindex $densest 1] [expr {100.0 * [lindex $densest 2]}]]
 pad_wide_cells
+foreach inst $clock_cells {
+    dpl::set_padding_inst $inst 2 2
+}
+puts "post_cts: [llength $clock_cells] clock buffers and gates padded by two sites on each side"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+set densest [density_peak $block]
+puts [format "post_cts: densest 16 x 9 um window at (%.0f, %.0f) um, %.1f%% after padding the clock cells" \
+    [lindex $densest 0] [lindex $densest 1] [expr {100.0 * [lindex $densest 2]}]]
 
 # report
 set report_file $::env(REPORTS_DIR)/4_cts_timing.rpt
