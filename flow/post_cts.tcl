@@ -104,6 +104,56 @@ report_wns
 report_worst_slack -min
 report_clock_skew
 
+# output port buffers
+# An output whose driver also feeds logic in the block keeps that driver beside
+# the logic. In route-s3-full the driver of mesh_req_ready, which also feeds
+# the accept term, stood 116 um from its pin, and the Liberty model, whose table
+# over load follows the driving cell alone, read the port 10 ps fast. Such a
+# port, and any port driven from more than 20 um away, gets a buffer of its own
+# at the pin, and the port keeps its net.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+lassign [core_box $block] core_lx core_ly core_ux core_uy
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [dbu_to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [dbu_to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set distance [expr {abs([dbu_to_um $driver_x] - $pin_x) + abs([dbu_to_um $driver_y] - $pin_y)}]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads == 0 && $distance <= 20.0} {
+        continue
+    }
+
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set inner [odb::dbNet_create $block "${name}_inner"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set x [expr {min(max($pin_x, $core_lx + 1.0), $core_ux - 2.0)}]
+    set y [expr {min(max($pin_y, $core_ly + 1.0), $core_uy - 1.0)}]
+    $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend port_buffers $buffer
+    puts [format "post_cts: %s driven from %.1f um away with %d loads in the block, buffered at its pin" \
+        [$bterm getName] $distance $loads]
+}
+puts "post_cts: [llength $port_buffers] output ports buffered at their pins"
+estimate_parasitics -placement
+
 # repair
 # Setup first, where the slow corner binds, then hold, where the fast one does.
 repair_timing_helper -setup
