@@ -105,12 +105,12 @@ report_worst_slack -min
 report_clock_skew
 
 # output port buffers
-# An output whose driver also feeds logic in the block keeps that driver beside
-# the logic. In route-s3-full the driver of mesh_req_ready, which also feeds
-# the accept term, stood 116 um from its pin, and the Liberty model, whose table
-# over load follows the driving cell alone, read the port 10 ps fast. Such a
-# port, and any port driven from more than 20 um away, gets a buffer of its own
-# at the pin, and the port keeps its net.
+# Global placement leaves a port buffer beside the logic that feeds it. In
+# route-s3-full the one driving mesh_req_ready stood 116 um from its pin, and
+# the Liberty model, whose table over load follows the driving cell alone,
+# read that port 10 ps fast. Every output driven from more than 20 um away, or
+# by a cell that also feeds logic in the block, gets a buffer of its own at
+# the pin, and the port keeps its net.
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 lassign [core_box $block] core_lx core_ly core_ux core_uy
 set port_buffers {}
