@@ -81,8 +81,12 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 # cts_trunk.tcl builds the ctrl_clk trunk by hand, and the tree builder grows
 # one tree below it. Timing is repaired in post_cts.tcl, after the constraints
 # are read again, so that port budgets follow the built tree.
+# The builder is given the two root nets alone. Left to find the clock nets
+# itself, it also built a tree of three BUFx12f under each of the 448 gates,
+# which drive 8 to 16 flops each, and piled them beside the gates
+# (runs/cts-roots.rst). Each gate now drives its flops directly.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_trunk.tcl
-export CTS_ARGS               = -sink_clustering_enable -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -clk_nets {ctrl_clk_root fab_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export FUNCTIONAL_SDC         = $(PROJECT_ROOT)/constraints/papayo_bwr.func.sdc

@@ -1,0 +1,64 @@
+Clock tree built from its two root nets
+=======================================
+
+Run route-clkpad padded every clock buffer and gate after the tree (runs/route-clkpad.rst), and its tree step
+printed where the densest 16 by 9 um window of standard cells lies. It was not the patch at the tree's root point
+that route-ao221's router had stalled in, but the northwest corner, at 93.5% before the padding and 86.3% after.
+Counting the clock cells in those windows showed what piles them up::
+
+    window (0, 126) um:  30 ICGx4, 63 BUFx12f on the gated nets u_ingress.g_open_row[*].row_clk
+    window (106, 70) um: 19 ICGx4 clones, 33 BUFx12f on the gated nets u_window.rd_entry[*].payload_clk
+    whole block:         448 gates, 1,344 BUFx12f on gated nets, 88 delay buffers, 1,214 dummy loads
+
+The tree builder finds every clock net itself and builds an H-tree for each, gated nets included. A gated net
+here drives 8 to 16 flops within about 10 um of its gate (cts_trunk.tcl cuts the gates into clones of at most 16
+flops), and the builder still gave each one a root buffer and two leaf buffers, all BUFx12f, placed beside the
+gate. It then balanced the gates against the register tree with 88 delay buffers. Those 1,432 buffers are the big
+cells that the padding tried to spread, and the nets between them are clock nets above the leaf buffers, which the
+rule report wants on M6 and M7 although they are a few um long.
+
+Given ``-clk_nets {ctrl_clk_root fab_clk}``, the builder builds only the register tree and the tree of the gates'
+clock pins below the trunk, and each gate drives its flops directly. scripts/cts_variant.tcl builds the tree on
+route-clkpad's placed database (3_place.odb, flow of 08ece59) either way, applies the macro pin hookup and SLVT
+swap of post_cts.tcl, legalizes, and writes the database, with no timing repair. scripts/clock_report.tcl then
+read both at SS with the placement estimate::
+
+    cts_variant: base, builder cells gated_branch 1344 tree 1305 delay 88 dummy_load 1214
+    post_cts: 3178 clock cells swapped to SLVT, ctrl_clk insertion 364.6 ps at SS
+    cts_variant: roots, builder cells gated_branch 0 tree 1305 delay 0 dummy_load 835
+    post_cts: 1746 clock cells swapped to SLVT, ctrl_clk insertion 335.4 ps at SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - scripts/clock_report.tcl, placement estimate
+     - Builder finds the nets (flow of 08ece59)
+     - Root nets given
+   * - Clock cells swapped to SLVT (buffers and gates)
+     - 3,178
+     - 1,746
+   * - Dummy loads
+     - 1,214
+     - 835
+   * - ctrl_clk flop insertion at SS
+     - 434.6 ps
+     - 398.1 ps
+   * - ctrl_clk flop skew
+     - 83.3 ps
+     - 88.1 ps
+   * - Macro insertion, macro skew
+     - 421.3 ps, 19.2 ps
+     - 392.0 ps, 19.2 ps
+   * - SLVT share
+     - 16.8%
+     - 15.7%
+
+The placement estimate reads the clock about 55 ps slower than the extraction did on route-ao221's clean route
+(378.1 ps there, against this estimate's 434.6 ps for the same tree), so these figures compare the two trees and
+do not predict the routed insertion. Giving the root nets takes 36.5 ps off the insertion and 1,811 cells out of
+the tree. Skew grows by 4.8 ps, because the gated flops now arrive one gate delay after the gate's clock pin, which
+the builder balances like a flop pin. The latest flop is now a gated window entry flop (u_window.rd_entry[31]).
+
+Commit of this record: flow/config.mk gives the builder the two root nets. The whole tree step, with its repair,
+and the global route on this setting run from the same placed database in a flow folder of their own; their
+figures are added below when they end.
