@@ -59,6 +59,49 @@ do not predict the routed insertion. Giving the root nets takes 36.5 ps off the 
 the tree. Skew grows by 4.8 ps, because the gated flops now arrive one gate delay after the gate's clock pin, which
 the builder balances like a flop pin. The latest flop is now a gated window entry flop (u_window.rd_entry[31]).
 
-Commit of this record: flow/config.mk gives the builder the two root nets. The whole tree step, with its repair,
-and the global route on this setting run from the same placed database in a flow folder of their own; their
-figures are added below when they end.
+The tree step and global route
+------------------------------
+
+The whole tree step (with its repair) and the global route ran on this setting from the same placed database, in a
+flow folder of their own, at the flow's thread counts (8 and 12) while route-clkpad's detailed router ran beside
+them::
+
+    post_cts: 1746 clock cells swapped to SLVT, ctrl_clk insertion 335.8 ps at SS
+    post_cts: 1213 hold buffers
+    post_cts: densest 16 x 9 um window at (13, 126) um, 78.0% after padding the clock cells
+    post_cts: setup WNS -0.2 ps, TNS -0 ps, hold WNS 6.7 ps, utilization 54.2%
+    [INFO GRT-0303] Global routing runtime = 00:08:35
+    clock layers: WARNING 5 guides of 3 clock trunk nets lie off M6 and M7 away from pins
+    global route: setup WNS -3.2 ps, TNS -3 ps, hold WNS 8.0 ps, utilization 54.3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Same placed database
+     - route-clkpad (builder finds the nets)
+     - Root nets given
+   * - Tree step: setup, hold, hold buffers
+     - -1.8 ps, +6.7 ps, 1,332
+     - -0.2 ps, +6.7 ps, 1,213
+   * - Densest 16 x 9 um window after the tree
+     - 86.3%
+     - 78.0%
+   * - Utilization after the tree
+     - 55.6%
+     - 54.2%
+   * - Global route overflow (first route)
+     - 150 (133 on M6)
+     - 0
+   * - Global routes after repair: setup WNS / TNS, hold WNS
+     - -128.6 ps / -8.17 ns, +2.0 ps
+     - -3.2 ps / -0.003 ns, +8.0 ps
+   * - Hold buffers on the global routes
+     - 9
+     - 79
+   * - Clock guides off M6 and M7 away from pins
+     - 0
+     - 5 (3 nets)
+
+The tree step took 10.5 minutes (2.4 GB) and the global route with its repair 14.7 minutes (4.4 GB). The setting
+is kept for the next run. It has not been routed in detail yet, so its routed insertion, skew and clock-layer
+figures are still to be measured.

@@ -13,6 +13,10 @@
 # their unit values, apart from any detour of the detailed route against the
 # global route, which this probe does not measure.
 #
+# RC_OUT gets one row per net of 1 um or more, with its length on each layer
+# that setRC.tcl gives a value for (M1 to M7) and its via count on each cut
+# layer between them, for scripts/rc_fit.py.
+#
 # Units: capacitance in fF and resistance in kOhm, as the platform's values;
 # the extraction gives ohms, converted here. Only nets of the SIGNAL type are
 # compared, so the clock nets are left out.
@@ -41,6 +45,26 @@ foreach line [split [read $file] "\n"] {
 close $file
 if {[dict size $layer_c] == 0} {
     error "rc_correlation: no set_layer_rc line read from $platform/setRC.tcl"
+}
+
+# columns: routing layers with a value, and the cut layers between them
+set column_layers {}
+set column_cuts {}
+set pending_cuts {}
+foreach layer [$tech getLayers] {
+    set type [$layer getType]
+    if {$type eq "ROUTING" && [dict exists $layer_c [$layer getName]]} {
+        lappend column_layers [$layer getName]
+        if {[llength $column_layers] > 1} {
+            lappend column_cuts {*}$pending_cuts
+        }
+        set pending_cuts {}
+    } elseif {$type eq "CUT"} {
+        lappend pending_cuts [$layer getName]
+    }
+}
+if {[llength $column_layers] < 2} {
+    error "rc_correlation: fewer than two routing layers of the technology have an estimate value"
 }
 
 proc dbu_to_um {value} {
@@ -127,7 +151,18 @@ foreach net [$block getNets] {
             dict incr ::vias_without_value $cut $count
         }
     }
-    lappend rows [list $net [$net getName] $total $c $r]
+    set layer_columns [lmap layer $column_layers {
+        expr {[dict exists $lengths $layer] ? [dbu_to_um [dict get $lengths $layer]] : 0.0}
+    }]
+    dict for {cut count} $vias {
+        if {$cut ni $column_cuts} {
+            error "rc_correlation: net [$net getName] has $count vias on $cut, which is outside [lindex $column_layers 0] to [lindex $column_layers end]"
+        }
+    }
+    set cut_columns [lmap cut $column_cuts {
+        expr {[dict exists $vias $cut] ? [dict get $vias $cut] : 0}
+    }]
+    lappend rows [list $net [$net getName] $total $c $r $layer_columns $cut_columns]
 }
 if {![llength $rows]} {
     error "rc_correlation: no signal net with a wire in $::env(RC_ODB)"
@@ -139,7 +174,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set out [expr {[info exists ::env(RC_OUT)] ? $::env(RC_OUT) : ""}]
 if {$out ne ""} {
     set tsv [open $out w]
-    puts $tsv "net\tlength_um\test_c\text_c\test_r\text_r"
+    set columns [list net length_um est_c ext_c est_r ext_r]
+    lappend columns {*}[lmap layer $column_layers {string cat length_ $layer}]
+    lappend columns {*}[lmap cut $column_cuts {string cat vias_ $cut}]
+    puts $tsv [join $columns "\t"]
 }
 set sum_len 0.0
 set sum_est_c 0.0
@@ -148,7 +186,7 @@ set sum_est_r 0.0
 set sum_ext_r 0.0
 set compared 0
 foreach row $rows {
-    lassign $row net name length est_c est_r
+    lassign $row net name length est_c est_r layer_columns cut_columns
     set ext_c [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]
     set ext_r [expr {[$net getTotalResistance] / 1000.0}]
     if {$length < 1.0} {
@@ -161,7 +199,9 @@ foreach row $rows {
     set sum_est_r [expr {$sum_est_r + $est_r}]
     set sum_ext_r [expr {$sum_ext_r + $ext_r}]
     if {$out ne ""} {
-        puts $tsv [format "%s\t%.3f\t%.4f\t%.4f\t%.4f\t%.4f" $name $length $est_c $ext_c $est_r $ext_r]
+        set fields [list $name [format %.3f $length] [format %.4f $est_c] [format %.4f $ext_c] [format %.4f $est_r] [format %.4f $ext_r]]
+        lappend fields {*}[lmap um $layer_columns {format %.3f $um}] {*}$cut_columns
+        puts $tsv [join $fields "\t"]
     }
 }
 if {$out ne ""} {
