@@ -20,8 +20,16 @@ rule report wants on M6 and M7 although they are a few um long.
 Given ``-clk_nets {ctrl_clk_root fab_clk}``, the builder builds only the register tree and the tree of the gates'
 clock pins below the trunk, and each gate drives its flops directly. scripts/cts_variant.tcl builds the tree on
 route-clkpad's placed database (3_place.odb, flow of 08ece59) either way, applies the macro pin hookup and SLVT
-swap of post_cts.tcl, legalizes, and writes the database, with no timing repair. scripts/clock_report.tcl then
-read both at SS with the placement estimate::
+swap of post_cts.tcl, legalizes, and writes the database, with no timing repair. It ran from the ORFS run
+target with the flow's configuration::
+
+    env CTS_VARIANT=roots CTS_VARIANT_ODB=/tmp/roots.odb make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk \
+        FLOW_HOME=$FLOW_HOME NUM_CORES=2 DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*" \
+        WORK_HOME=/tmp/roots RESULTS_DIR=build/flow LOG_DIR=/tmp/roots/logs REPORTS_DIR=/tmp/roots/reports \
+        OBJECTS_DIR=build/flow/objects run RUN_SCRIPT=scripts/cts_variant.tcl
+    CHECK_ODB=/tmp/roots.odb openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
+
+scripts/clock_report.tcl then read both at SS with the placement estimate::
 
     cts_variant: base, builder cells gated_branch 1344 tree 1305 delay 88 dummy_load 1214
     post_cts: 3178 clock cells swapped to SLVT, ctrl_clk insertion 364.6 ps at SS

@@ -217,3 +217,23 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - sign-off LVS: 4,019 of 107,825 nets open after the first round
      - \-
      - eco-ao221.rst
+   * - route-clkpad
+     - 08ece59 (clock cells padded, output ports buffered at their pins)
+     - detailed route (clean, 33 passes), ECO
+     - -128.6 (global routes), -258.5 extracted before the ECO, -167.1 after its two setup rounds
+     - -8.17 (global routes), -101.2 extracted
+     - +2.0 (global routes), -13.9 extracted
+     - 150 (first route), 0 after repair
+     - router: 0 markers
+     - \-
+     - route-clkpad.rst
+   * - cts-roots
+     - e56c264 (builder given the root nets)
+     - global route (tree step and global route on route-clkpad's placement)
+     - -3.2 (global routes); -30.9 with flow/set_rc.tcl's values
+     - -0.003; -0.22 with flow/set_rc.tcl's values
+     - +8.0
+     - 0
+     - \-
+     - \-
+     - cts-roots.rst

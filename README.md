@@ -62,6 +62,17 @@ extracted, read -98.5 ps of setup (TNS -17.6 ns) and +0.8 ps of hold, and the co
 shut down, so the fixed stage has not run to its end on the whole block (runs/eco-ao221.rst). `make grt` from the
 committed files repeated the global-route figures exactly on a new machine (92.8 minutes).
 
+Run route-clkpad (runs/route-clkpad.rst, flow of 08ece59) padded the clock buffers and gates and buffered 79
+output ports at their pins. Its detailed route was clean after 33 passes in 2 h 45 min at 12 threads (43.7 GB), but
+the tail again stalled at the tree's root point, and the clean route read -258.5 ps of setup and -13.9 ps of hold on
+extraction before its ECO, -167.1 ps after the ECO's two setup rounds. The cause of the clock-cell piles is that the
+tree builder built a tree of three BUFx12f under each of the 448 clock gates and 88 delay buffers to balance them
+(runs/cts-roots.rst). Commit e56c264 gives the builder the two root nets alone: on the same placement the tree has
+1,811 fewer cells, the insertion estimate falls by 36.5 ps, and the global routes read -3.2 ps with no overflow. It
+has not been routed in detail yet. scripts/path_compare.tcl and scripts/rc_fit.py found the loss between global and
+detailed routes in the estimate's values per um, not in the routes: the extraction charges 1.10 to 1.34 times the
+platform's capacitance per um on M2 to M7. flow/set_rc.tcl holds the fitted values.
+
 signoff/pending lists every miss with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
@@ -116,8 +127,11 @@ Tcl and GNU make.
 | `make eco` | The timing ECO round on the detailed route (flow/eco.tcl): extraction, then, where setup or hold fails, threshold-voltage swaps that keep every outline and pin, so the route stays as it is (setup by repair_timing's vt_swap move, hold by slowing cells whose setup paths keep 30 ps). `ECO_MODE=reroute` runs the full repair with a detailed route instead, which reroutes the whole block (runs/eco-s3.rst). `make gds` and `make finish` run it first |
 | `SAMPLE_ODB=DB SAMPLE_BOX="x0 y0 x1 y1" SAMPLE_OUT=DIR openroad -no_init -exit scripts/route_sample.tcl` | Global and detailed route of one window of a placed database, with optional changes in SAMPLE_VARIANT; `MARK_ODB=DIR/sample.odb MARK_RPT=DIR/drc.rpt openroad -no_init -exit scripts/route_marker_cells.tcl` counts its markers by master |
 | `FLOW_HOME=/opt/orfs/flow openroad -no_init -no_splash -exit tests/eco_swap_masters.tcl` | The ECO's swap procedures against the platform LEFs (threshold-voltage swaps keep pins, drive changes do not, and each step goes the right way); `ECO_SCRIPT=tests/cases/eco_swap_wrong_direction.tcl` feeds it a bad copy, which fails |
-| `RC_ODB=DB [RC_OUT=TSV] openroad -no_init -no_splash -exit scripts/rc_correlation.tcl` | Probe: each signal net's detailed wire charged with the platform's estimate values against the flow's extraction of the same wire (runs/eco-ao221.rst); on a database without detailed wires (5_1_grt.odb) it fails, exit 1 |
+| `RC_ODB=DB [RC_OUT=TSV] openroad -no_init -no_splash -exit scripts/rc_correlation.tcl` | Probe: each signal net's detailed wire charged with the platform's estimate values against the flow's extraction of the same wire (runs/eco-ao221.rst), its table with the length on each layer and the vias on each cut; on a database without detailed wires (5_1_grt.odb) it fails, exit 1 |
 | `ECO_TEST_ODB=DB openroad -no_init -no_splash -exit tests/eco_apply_wires.tcl` | flow/eco_apply.tcl on a routed database: ten threshold-voltage swaps keep every wire and the database is written, and a database with one destroyed wire is refused; `ECO_APPLY_SCRIPT=tests/cases/eco_apply_no_wire_check.tcl` feeds it a copy without the wire check, which fails (2 items, exit 1). Last run on route-ao221's routed database before its ECO; that database is not kept |
+| `CTS_VARIANT=base\|roots CTS_VARIANT_ODB=OUT make -f $FLOW_HOME/Makefile ... run RUN_SCRIPT=scripts/cts_variant.tcl` | The clock tree of build/flow/3_place.odb with the builder finding the clock nets itself or given the root nets, with post_cts.tcl's macro pins and SLVT swap and no repair; scripts/clock_report.tcl then reads the database (runs/cts-roots.rst gives the full command) |
+| `GRT_ODB=DB ROUTE_ODB=DB [PATHS=20] [COMPARE_OUT=TSV] openroad -no_init -no_splash -exit -threads 3 scripts/path_compare.tcl` | Probe: the worst SS paths stage by stage on the global routes (rebuilt from the stored guides) against the extracted detailed route, with lengths per layer; fails on a database without detailed wires |
+| `$PYTHON_EXE scripts/rc_fit.py TSV` | Per-layer wire and via values fitted by non-negative least squares to rc_correlation's table (RC_OUT); fails on a table with a column missing (tests/cases/rc_fit_missing_column.tsv) |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and a late and an early Liberty model for each of SS, TT and FF (each corner in a session of its own), SDC, and a note of what rests on estimates |
 | `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and port setup on the late and hold on the early model within 5 ps. On route-s3-full's views it fails 6 of 10 items, all at the one port `mesh_req_ready` (signoff/pending, check_views) |
@@ -151,19 +165,20 @@ clock tree, so a user of the constraints needs that file too.
 ## Known weaknesses
 
 - A clean detailed route took 2 h 21 min at 12 threads and 41.6 GB on route-s3-full's netlist, most of it in the
-  first three passes. With AO221 mapped (route-ao221) it took 3 h 47 min and 21 passes, the tail stalling in
-  the thirties in one crowded patch of clock buffers, so a flow from synthesis to a whole sign-off run does not
-  fit a session on this machine yet.
+  first three passes. With AO221 mapped it took 3 h 47 min and 21 passes (route-ao221) and 2 h 45 min and 33
+  passes (route-clkpad), the tail stalling in the patch of clock cells at the tree's root point, so a flow from
+  synthesis to a whole sign-off run does not yet fit a session on this machine with room to spare. The tree
+  without the gates' buffer trees (runs/cts-roots.rst) has not been routed in detail.
 - Threshold-voltage swaps made through the resizer in a session with the global routes loaded drop the wires of
   the nets on the swapped cells (runs/eco-ao221.rst). The ECO now replays its swaps on the routed database alone
   and refuses a database with a net lacking its wire, but the fixed stage has run only through its first setup
   round on the whole block (-98.5 ps at SS), and its hold step, which adds delay cells and reroutes the nets they
   split, has not run to its end on the whole block, so its time and memory are not known.
-- The detailed route loses about 130 ps of setup on the pick loop against the global routes after their repair
-  (-8.8 to -142.0 ps on route-ao221). On a routed sample the estimate's unit values are within 5% of the
-  extraction in capacitance and 10% pessimistic in resistance (scripts/rc_correlation.tcl, runs/eco-ao221.rst),
-  so the cause lies in the detailed routes' lengths and layers against the global routes, which are not measured
-  on the pick loop's nets yet.
+- The detailed route loses 130 to 165 ps of setup on the pick loop against the global routes (route-ao221,
+  route-clkpad). The detailed routes are as long as the global routes on those nets, and the loss is in the
+  estimate's values per um: over the whole block the extraction charges 1.10 to 1.34 times the platform's
+  capacitance per um (runs/route-clkpad.rst). flow/set_rc.tcl holds values fitted to that extraction, and
+  the global-route estimates have not been compared with a detailed route on them yet.
 - A detailed route after an ECO that adds or moves cells rerouted the whole block in this OpenROAD (69,750
   markers by 60% of the first pass, runs/eco-s3.rst). The hold step therefore routes only the nets that its delay
   cells split, plus any net without a wire; whether that route stays local on the whole block is not yet shown.
