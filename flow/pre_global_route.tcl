@@ -2,6 +2,11 @@
 
 source $::env(FLOW_SCRIPTS)/flow_util.tcl
 
+# wire values
+# The global routes and their repair are estimated with values fitted to this
+# block's extraction instead of the platform's (flow/set_rc.tcl).
+source $::env(FLOW_SCRIPTS)/set_rc.tcl
+
 # constraints
 # The SDC that the flow writes between stages has lost the derates, the
 # driving cells and the case analysis, so the repair after global routing
