@@ -140,6 +140,25 @@ the fitted values for the estimates on the global routes. On runs/cts-roots.rst'
 read -30.9 ps, TNS -0.22 ns, hold +8.0 ps after its repair (-3.2 ps with the platform's values), so the repair now
 sees about 28 ps of the loss before routing.
 
+ECO
+---
+
+The fixed ECO stage (flow/eco.tcl of 2f3a177) ran to its end on the whole block for the first time::
+
+    eco: setup round 2, extracted setup WNS -167.1 ps, TNS -15865 ps, hold WNS -13.9 ps, 1923 cells swapped so far
+    eco: 401 pins over their slew limit after 106 swaps
+    eco: after setup WNS -167.1 ps, TNS -15633 ps, hold WNS -5.3 ps, 2085 cells swapped in threshold voltage, routes kept
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    eco: DRT-1231 on 1 nets, routed again without their wires: net24597
+    eco: after setup WNS -167.1 ps, TNS -15674 ps, hold WNS 3.0 ps, 8 cells added, 0 resized, 17 nets rerouted, router markers 50
+
+The swap step took 19 minutes and the hold step 42 minutes, at 12 threads. The hold step's router held 45.1 GB of
+the machine's 48 at its peak, although it routed 17 nets: it loads and checks the whole block. Its first pass left
+132 markers, and the count stood at 50 from the sixth pass to the end of its passes, so the clean route came out of
+the ECO with 50 markers (shorts 23, end-of-line keep-out 20, 30 of them on M6). 32 of them lie on net _029785_ and
+17 on net26463, between x = 135 and 175 um and y = 65 and 80 um, and ten touch VSS. The stage prints the count but
+does not fail on it.
+
 .. figure:: route-clkpad.png
 
    The clean route before the ECO (5_2_route.odb), drawn by scripts/layout_image.tcl at 480 pixels with the supply
@@ -152,5 +171,7 @@ What this run leaves
   reads -258.5 ps. The cause of the piles is the builder's trees under the gates (runs/cts-roots.rst), which the
   next run drops.
 * The loss from global to detailed route is the estimate's values per um, now fitted (flow/set_rc.tcl).
-* The ECO, fill, GDS and the whole sign-off run of this route follow in the same chain; their figures are in the
-  README's status when they end.
+* The ECO's hold step leaves 50 router markers on a clean route and peaks at 45.1 GB. Whether _029785_ and
+  net26463 are among the nets it rerouted, and why the router did not clear them, has not been read yet.
+* Fill, GDS and the whole sign-off run of this route follow in the same chain; their figures are in the README's
+  status when they end.
