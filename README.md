@@ -171,17 +171,10 @@ clock tree, so a user of the constraints needs that file too.
   without the gates' buffer trees (runs/cts-roots.rst) has not been routed in detail.
 - Threshold-voltage swaps made through the resizer in a session with the global routes loaded drop the wires of
   the nets on the swapped cells (runs/eco-ao221.rst). The ECO now replays its swaps on the routed database alone
-  and refuses a database with a net lacking its wire, but the fixed stage has run only through its first setup
-  round on the whole block (-98.5 ps at SS), and its hold step, which adds delay cells and reroutes the nets they
-  split, has not run to its end on the whole block, so its time and memory are not known.
-- The detailed route loses 130 to 165 ps of setup on the pick loop against the global routes (route-ao221,
-  route-clkpad). The detailed routes are as long as the global routes on those nets, and the loss is in the
-  estimate's values per um: over the whole block the extraction charges 1.10 to 1.34 times the platform's
-  capacitance per um (runs/route-clkpad.rst). flow/set_rc.tcl holds values fitted to that extraction, and
-  the global-route estimates have not been compared with a detailed route on them yet.
-- A detailed route after an ECO that adds or moves cells rerouted the whole block in this OpenROAD (69,750
-  markers by 60% of the first pass, runs/eco-s3.rst). The hold step therefore routes only the nets that its delay
-  cells split, plus any net without a wire; whether that route stays local on the whole block is not yet shown.
+  and refuses a database with a net lacking its wire. On route-clkpad it ran to its end for the first time: setup
+  from -258.5 to -167.1 ps and hold from -13.9 to +3.0 ps (flow's extraction), but its hold step's reroute of 17
+  nets left 50 router markers on the clean route, which the stage prints and does not fail on, and peaked at
+  45.1 GB of the machine's 48 (runs/route-clkpad.rst).
 - Clock insertion is 404.1 ps on route-s3-full's clean route, 378.1 ps on route-ao221's and 364.3 ps at best
   (route-split), against 350 ps; skew is met.
 - The clock trunk leaves M6 and M7 in 1,961 segments on route-s3-full's clean route and 2,154 on route-ao221's,
