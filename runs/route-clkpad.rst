@@ -156,8 +156,10 @@ The swap step took 19 minutes and the hold step 42 minutes, at 12 threads. The h
 the machine's 48 at its peak, although it routed 17 nets: it loads and checks the whole block. Its first pass left
 132 markers, and the count stood at 50 from the sixth pass to the end of its passes, so the clean route came out of
 the ECO with 50 markers (shorts 23, end-of-line keep-out 20, 30 of them on M6). 32 of them lie on net _029785_ and
-17 on net26463, between x = 135 and 175 um and y = 65 and 80 um, and ten touch VSS. The stage prints the count but
-does not fail on it.
+17 on net26463, between x = 135 and 175 um and y = 65 and 80 um, and ten touch VSS. Both are nets that the step
+split: hold26464 (HB4xp67) was put between the seven-pin net _029785_ and the D pin of
+u_window.wr_entry[1].u_entry.ft[7], whose new net is net26463. The stage prints the count but does not fail on
+it.
 
 .. figure:: route-clkpad.png
 
@@ -171,7 +173,7 @@ What this run leaves
   reads -258.5 ps. The cause of the piles is the builder's trees under the gates (runs/cts-roots.rst), which the
   next run drops.
 * The loss from global to detailed route is the estimate's values per um, now fitted (flow/set_rc.tcl).
-* The ECO's hold step leaves 50 router markers on a clean route and peaks at 45.1 GB. Whether _029785_ and
-  net26463 are among the nets it rerouted, and why the router did not clear them, has not been read yet.
+* The ECO's hold step leaves 50 router markers on a clean route and peaks at 45.1 GB. The markers lie on the two
+  nets around one of its eight delay cells; why the router could not clear them in 40 passes has not been read.
 * Fill, GDS and the whole sign-off run of this route follow in the same chain; their figures are in the README's
   status when they end.
