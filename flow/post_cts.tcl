@@ -152,6 +152,7 @@ foreach bterm [$block getBTerms] {
         [$bterm getName] $distance $loads]
 }
 puts "post_cts: [llength $port_buffers] output ports buffered at their pins"
+global_connect
 estimate_parasitics -placement
 
 # repair
