@@ -61,9 +61,9 @@ scripts/clock_report.tcl then read both at SS with the placement estimate::
      - 16.8%
      - 15.7%
 
-The placement estimate reads the clock about 55 ps slower than the extraction did on route-ao221's clean route
-(378.1 ps there, against this estimate's 434.6 ps for the same tree), so these figures compare the two trees and
-do not predict the routed insertion. Giving the root nets takes 36.5 ps off the insertion and 1,811 cells out of
+For the tree the builder finds itself, the same report on route-clkpad's final database, with extracted wires,
+read 426.6 ps (flops) and 73.1 ps of skew, so the estimate was 8 ps high there (route-ao221's clean route had read
+378.1 ps for its tree). Giving the root nets takes 36.5 ps off the insertion and 1,811 cells out of
 the tree. Skew grows by 4.8 ps, because the gated flops now arrive one gate delay after the gate's clock pin, which
 the builder balances like a flop pin. The latest flop is now a gated window entry flop (u_window.rd_entry[31]).
 

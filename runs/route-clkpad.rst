@@ -161,6 +161,61 @@ split: hold26464 (HB4xp67) was put between the seven-pin net _029785_ and the D 
 u_window.wr_entry[1].u_entry.ft[7], whose new net is net26463. The stage prints the count but does not fail on
 it.
 
+Sign-off
+--------
+
+Fill and GDS took 9 minutes, and the whole `signoff run --record` took 31.7 minutes at -j 12 with a 12.8 GB
+peak::
+
+    SIGNOFF FAIL papayo_bwr (not signed off): 23 passed; failed: grid, ir, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-clkpad
+     - route-s3-full (last whole run)
+   * - Setup at SS
+     - -167.1 ps, 641 endpoints, TNS -15.67 ns (u_selector.pick_bank[4] to u_selector.credits[2])
+     - -386.4 ps, 2,325 endpoints
+   * - Hold at FF, TT
+     - -18.4 ps (9 endpoints), -5.1 ps (4), from scan_in ports to the first flop of a chain
+     - -14.3 ps (65), -7.0 ps (14), scan hops between window entries
+   * - Signal slew over 0.32 ns at SS, TT, FF
+     - 388, 204, 226 pins, worst 0.468 ns
+     - 2,564, 872, 835 pins
+   * - Clock slew at TT over 60 ps
+     - 83 pins, worst 95.0 ps
+     - 69 pins, worst 91.9 ps
+   * - Routing, DRC, LVS
+     - pass
+     - pass
+   * - Grid, static drop
+     - grid fails: 158 supply pins on no net; drop not computed (error), for the same pins
+     - pass, 1.03% and 1.37%
+   * - Power
+     - 76.6 mW
+     - 76.7 mW
+
+The grid and drop failures are this run's own: the 79 port buffers were made after post_cts.tcl's global_connect,
+so their VDD and VSS pins stayed on no net. Commit a32fbcf runs global_connect after them; that has not been
+through sign-off yet. The router's 50 markers left by the ECO were not among sign-off's routing or DRC findings; the DRC deck
+ran on 69 of the die's 345 windows. The record check wrote runs/signoff.csv from this run.
+
+The own checks on 6_final.odb::
+
+    FAIL ctrl_clk flops insertion   426.6 ps (limit 350)
+    PASS ctrl_clk flops skew        73.1 ps (limit 80), from 353.5 to 426.6 ps
+    FAIL ctrl_clk macros insertion  412.1 ps (limit 350)
+    PASS slvt_share                 20.5% (limit 35)
+    FAIL clock_trunk      2391 wire segments off M6 and M7 beyond pin access
+    PASS padding, PASS reserved_tracks, scan shift through all 17 chains, reset check on the RTL and 6_final.v
+
+The latest flop is in the northwest corner's gated rows (u_ingress.g_open_row[22]), below the builder's trees
+under the gates. `make views` (6.6 minutes) and `make check-views` passed all 10 items of the views check: every
+port's setup and hold on the late and early models lies within 1.1 ps of the block at SS, TT and FF, so the port
+buffers cured the 10 ps at mesh_req_ready.
+
 .. figure:: route-clkpad.png
 
    The clean route before the ECO (5_2_route.odb), drawn by scripts/layout_image.tcl at 480 pixels with the supply
@@ -175,5 +230,5 @@ What this run leaves
 * The loss from global to detailed route is the estimate's values per um, now fitted (flow/set_rc.tcl).
 * The ECO's hold step leaves 50 router markers on a clean route and peaks at 45.1 GB. The markers lie on the two
   nets around one of its eight delay cells; why the router could not clear them in 40 passes has not been read.
-* Fill, GDS and the whole sign-off run of this route follow in the same chain; their figures are in the README's
-  status when they end.
+* Clock insertion grew to 426.6 ps on this route (route-ao221: 378.1 ps). The trees under the gates, which the
+  next run drops, sit on its latest branches.

@@ -219,13 +219,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - eco-ao221.rst
    * - route-clkpad
      - 08ece59 (clock cells padded, output ports buffered at their pins)
-     - detailed route (clean, 33 passes), ECO
-     - -128.6 (global routes), -258.5 extracted before the ECO, -167.1 after its two setup rounds
-     - -8.17 (global routes), -101.2 extracted
-     - +2.0 (global routes), -13.9 extracted
+     - whole sign-off run (FAIL: grid, ir, record; open: slack, clocks, electrical)
+     - -128.6 (global routes), -258.5 extracted before the ECO, -167.1 by sign-off
+     - -8.17 (global routes), -101.2 extracted, -15.67 by sign-off
+     - -13.9 extracted before the ECO, -18.4 at FF by sign-off
      - 150 (first route), 0 after repair
-     - router: 0 markers
-     - \-
+     - router: 0 markers, 50 after the ECO; sign-off DRC, routing and LVS pass
+     - 15,355 (sign-off)
      - route-clkpad.rst
    * - cts-roots
      - e56c264 (builder given the root nets)

@@ -77,21 +77,21 @@ signoff/pending lists every miss with its figure.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -386.4 ps by sign-off on the clean route (no repair on its global routes, ECO stopped); -27.8 ps at TT. AO221 mapped and split: -43.0 ps at placement, -8.8 ps on the global routes, -142.0 ps extracted on the clean route, -98.5 ps after threshold-voltage swaps that keep the wires (flow's extraction, no sign-off run; eco-s3's +4.4 ps was void) | route-s3-full, flow of 18a8900 + 2dafa39; route-ao221, 4fb12a3; eco-ao221, 2f3a177 |
-| Hold at FF, 10 ps uncertainty | WNS >= 0 | -14.3 ps at FF and -7.0 ps at TT by sign-off on the clean route (scan hops, 1,484 hold buffers, no ECO); -7.7 ps extracted on route-ao221's clean route before its ECO, -7.4 ps after the fixed ECO's first round, +0.8 ps after the same swaps with the first round's hold swaps (flow's extraction; eco-s3's -5.8 ps was void) | route-s3-full, flow of 18a8900 + 2dafa39; eco-ao221, 2f3a177 |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -167.1 ps by sign-off (641 endpoints, TNS -15.67 ns) after the ECO's threshold-voltage swaps, -258.5 ps extracted before them, -128.6 ps on the global routes; the tree without the gates' buffer trees read -3.2 ps on the global routes, -30.9 ps with the fitted wire values (not routed) | route-clkpad, 08ece59; cts-roots, e56c264 and 1f34315 |
+| Hold at FF, 10 ps uncertainty | WNS >= 0 | -18.4 ps at FF (9 endpoints) and -5.1 ps at TT (4) by sign-off, from scan_in ports to the first flop of a chain, after the ECO's swaps and 8 delay cells | route-clkpad, 08ece59 |
 | Port budgets: mesh 500 ps, sequencer 440 ps, AHB 1.8 ns | constrained | sdc, constrained and exceptions pass in route-s3-full's whole run | route-s3-full |
-| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 404.1 ps and 74.7 ps skew on the clean route (scripts/clock_report.tcl, trunk detoured off M6 where its global routes overflowed); 378.1 ps and 73.5 ps on route-ao221's clean route after its first ECO (clock nets not swapped); best 364.3 ps on route-split's routed database (insertion not met) | route-s3-full, flow of 18a8900 + 2dafa39; route-split |
-| SLVT share | at most 35% of cells | 13.0% on the clean route | route-s3-full, flow of 18a8900 + 2dafa39 |
-| Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD, 1.37% VSS by sign-off on the clean route (estimate near the macros) | route-s3-full, flow of 18a8900 + 2dafa39 |
+| ctrl_clk insertion delay / skew at SS | 350 ps / 80 ps | 426.6 ps and 73.1 ps skew on route-clkpad's final database (scripts/clock_report.tcl, extracted); the tree without the gates' buffer trees reads 36.5 ps less on the placement estimate (not routed); best 364.3 ps (route-split) | route-clkpad, 08ece59; cts-roots, e56c264 |
+| SLVT share | at most 35% of cells | 20.5% on route-clkpad's final database | route-clkpad, 08ece59 |
+| Static IR drop per rail, 1.5 mW per macro | 3% | not computed on route-clkpad (79 port buffers without supply net, fixed in a32fbcf); 1.03% VDD, 1.37% VSS by sign-off on route-s3-full (estimate near the macros) | route-clkpad, 08ece59; route-s3-full |
 | Outline | at most 32,027 um2, aspect 1.6 | 226.368 x 141.480 um = 32,027 um2, aspect 1.600 | route-s2 |
 | Starting utilization | 52% | 51.6% at the start of placement (route-s3); 51.2% with AO221 (route-s2, floorplan check 8 of 8 on 3_place.odb) | route-s3, 18a8900; route-s2, 659c70f |
 | Accept and issue throughput | 51.2 GB/s | 51.20 and 51.20 GB/s (testbench workload, `--only lock,design,bench`) | 6c48099 |
 | Latency from an empty window | 7 cycles | 7 cycles | 6c48099 |
 | Size | about 50,000 cells | 102,068 cells synthesized with AO221 not used, 99,811 before (not met; the plan corrects its size to about 100,000 at 96 entries) | route-s3, 18a8900; route-s2, 659c70f |
-| Routing on M2 to M7 | no overflow, no violation | detailed router: 0 markers after nine passes (2 h 21 min at 12 threads, 41.6 GB); global routes without repair: 232 gcells of overflow (207 on M6) | route-s3-full, flow of 18a8900 + 2dafa39 |
-| DRC and LVS | no error beyond a stock block's | DRC: nothing beyond a stock block's 16 rule classes in the deck's 69 windows; LVS: no short and no open (metal traced to the cells' pins, since the kit has no LVS deck) | route-s3-full, flow of 18a8900 + 2dafa39 |
-| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | 1,961, 0, 0 on the clean route | route-s3-full, flow of 18a8900 + 2dafa39 |
-| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; the four-state check passes on the RTL and on 6_final.v | route-s3-full, flow of 18a8900 + 2dafa39 |
+| Routing on M2 to M7 | no overflow, no violation | detailed router: 0 markers after 33 passes (2 h 45 min at 12 threads, 43.7 GB), 50 after the ECO's reroute of 17 nets; sign-off's routing check passes; global routes: 150 gcells of overflow before repair, 0 after | route-clkpad, 08ece59 |
+| DRC and LVS | no error beyond a stock block's | DRC: nothing beyond a stock block's 16 rule classes in the deck's 69 windows; LVS: no short and no open (metal traced to the cells' pins, since the kit has no LVS deck) | route-clkpad, 08ece59 |
+| Rule report: clock trunk off M6/M7, unpadded cells, shapes on reserved tracks | 0, 0, 0 | 2,391, 0, 0 on route-clkpad's final database | route-clkpad, 08ece59 |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; the four-state check passes on the RTL and on 6_final.v | route-clkpad, 08ece59 |
 | Testbench | pass | 12 of 12 runs (16 of 16 bench items) on the RTL, and on the synthesized and final netlists (gatesim) in route-s3-full's whole run | 2c0cef8 (bench), 659c70f (RTL) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% lines, 98.4% branches; mutants 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` on 2c0cef8 |
 
@@ -134,7 +134,7 @@ Tcl and GNU make.
 | `$PYTHON_EXE scripts/rc_fit.py TSV` | Per-layer wire and via values fitted by non-negative least squares to rc_correlation's table (RC_OUT); fails on a table with a column missing (tests/cases/rc_fit_missing_column.tsv) |
 | `make signoff` | Every stage from a clean checkout to GDS, the whole `signoff run signoff/papayo_bwr.toml` and the own checks; fails when either fails |
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and a late and an early Liberty model for each of SS, TT and FF (each corner in a session of its own), SDC, and a note of what rests on estimates |
-| `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and port setup on the late and hold on the early model within 5 ps. On route-s3-full's views it fails 6 of 10 items, all at the one port `mesh_req_ready` (signoff/pending, check_views) |
+| `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and port setup on the late and hold on the early model within 5 ps. On route-clkpad's views all 10 items pass, every port within 1.1 ps at SS, TT and FF (route-s3-full's failed 6 at `mesh_req_ready`, before the output ports were buffered at their pins) |
 
 `make test` passed in 1,954 s (33 minutes) in the landing CI of commit e35d11d, against the 20 minutes CI aims at
 (77 minutes at 21e88ad, before global placement in CI left out its timing- and routability-driven passes and the
@@ -184,9 +184,7 @@ clock tree, so a user of the constraints needs that file too.
 - The DR-17 case (fab_reset_write) passes on the RTL before the fix as well, because the hazard needs a
   synchronizer to resolve a cycle late, which a simulation without delays never does.
 - The Liberty models of `make views` carry no derates, and the top must read the early model for hold with
-  `read_liberty -min` (doc/integration.rst). At `mesh_req_ready` both models are about 10 ps fast against the
-  block at every corner, because the table over load leaves out the 116 um of wire from its driver to its pin,
-  so `make check-views` fails there.
+  `read_liberty -min` (doc/integration.rst).
 - Gate-level runs skip the outputs for three cycles after each reset falls.
 - The pair_order case no longer parks demoted entries of partition 63 under full rounds, so level 0 under full
   rounds is not exercised there.
