@@ -65,7 +65,11 @@ committed files repeated the global-route figures exactly on a new machine (92.8
 Run route-clkpad (runs/route-clkpad.rst, flow of 08ece59) padded the clock buffers and gates and buffered 79
 output ports at their pins. Its detailed route was clean after 33 passes in 2 h 45 min at 12 threads (43.7 GB), but
 the tail again stalled at the tree's root point, and the clean route read -258.5 ps of setup and -13.9 ps of hold on
-extraction before its ECO, -167.1 ps after the ECO's two setup rounds. The cause of the clock-cell piles is that the
+extraction before its ECO, -167.1 ps after the ECO's two setup rounds. Its whole `signoff run --record` (31.7
+minutes at -j 12) ended `SIGNOFF FAIL papayo_bwr (not signed off): 23 passed; failed: grid, ir, record; open: slack,
+clocks, electrical`: DRC, LVS and routing pass, setup misses by 167.1 ps and hold by 18.4 ps at FF on scan inputs,
+and grid and drop failed on the supply pins of the new port buffers (fixed in a32fbcf, not yet through sign-off).
+It is the latest whole run, and runs/signoff.csv holds its figures. The cause of the clock-cell piles is that the
 tree builder built a tree of three BUFx12f under each of the 448 clock gates and 88 delay buffers to balance them
 (runs/cts-roots.rst). Commit e56c264 gives the builder the two root nets alone: on the same placement the tree has
 1,811 fewer cells, the insertion estimate falls by 36.5 ps, and the global routes read -3.2 ps with no overflow. It
