@@ -113,3 +113,16 @@ them::
 The tree step took 10.5 minutes (2.4 GB) and the global route with its repair 14.7 minutes (4.4 GB). The setting
 is kept for the next run. It has not been routed in detail yet, so its routed insertion, skew and clock-layer
 figures are still to be measured.
+
+Rebuilt from the committed files
+--------------------------------
+
+`make grt` of commit 932bde5 (root nets given, fitted wire values before global routing, port buffers on their
+supplies) from an empty flow folder took 51.7 minutes at the pinned thread counts, while nothing else ran, and
+repeated the figures of the grt run with the fitted values exactly::
+
+    post_cts: 1746 clock cells swapped to SLVT, ctrl_clk insertion 335.8 ps at SS
+    post_cts: setup WNS -0.2 ps, TNS -0 ps, hold WNS 6.7 ps, utilization 54.2%
+    global route: setup WNS -30.9 ps, TNS -221 ps, hold WNS 8.0 ps, utilization 54.3%
+
+Its detailed route did not fit the session.

@@ -69,7 +69,9 @@ extraction before its ECO, -167.1 ps after the ECO's two setup rounds. Its whole
 minutes at -j 12) ended `SIGNOFF FAIL papayo_bwr (not signed off): 23 passed; failed: grid, ir, record; open: slack,
 clocks, electrical`: DRC, LVS and routing pass, setup misses by 167.1 ps and hold by 18.4 ps at FF on scan inputs,
 and grid and drop failed on the supply pins of the new port buffers (fixed in a32fbcf, not yet through sign-off).
-It is the latest whole run, and runs/signoff.csv holds its figures. The cause of the clock-cell piles is that the
+It is the latest whole run, and runs/signoff.csv holds its figures. `make grt` of 932bde5 from an empty folder
+(51.7 minutes) read -30.9 ps, TNS -0.22 ns and hold +8.0 ps on the global routes with the root-net tree and the
+fitted wire values (runs/cts-roots.rst); its detailed route has not run. The cause of the clock-cell piles is that the
 tree builder built a tree of three BUFx12f under each of the 448 clock gates and 88 delay buffers to balance them
 (runs/cts-roots.rst). Commit e56c264 gives the builder the two root nets alone: on the same placement the tree has
 1,811 fewer cells, the insertion estimate falls by 36.5 ps, and the global routes read -3.2 ps with no overflow. It
