@@ -26,9 +26,13 @@ set pre_db $::env(RESULTS_DIR)/5_2_route.$stem.odb
 file copy -force $routed_db $pre_db
 
 # constraints
+# The SDC is sourced once the extracted wires are read (below), since its
+# input budgets count from the register whose clock arrival lies nearest the
+# mean (at_mean_arrival), chosen when the SDC is read. Read before the SPEF,
+# with no wires, that choice on route-clkpad fell on a register 35.7 ps later
+# than the mean at FF once the wires were read, and this session read the
+# scan_in paths' hold that much better than sign-off does.
 set ::clock_tree_built 1
-source $::env(FUNCTIONAL_SDC)
-set_propagated_clock [all_clocks]
 
 # parasitics
 # Extraction rewrites the wires that it reads, so it runs in a session of its
@@ -55,6 +59,8 @@ proc timing_figures {} {
 }
 
 extract_corners $routed_db $::env(RESULTS_DIR)/5_2_route.$stem.spef
+source $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
 lassign [timing_figures] setup_wns setup_tns hold_wns
 puts [format "eco: before (%s) setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $mode $setup_wns $setup_tns $hold_wns]
 
@@ -384,6 +390,140 @@ if {$mode eq "vt_swap"} {
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 3}]
 
 
+# hold from input ports, as sign-off times it
+# An input's budget counts from a register's clock pin (at_mean_arrival in
+# the SDC): the register nearest the mean clock arrival at every corner of the
+# session. This session holds the slow and the fast corner, and its register
+# is a compromise between them; sign-off times one corner a session and takes
+# the register nearest that corner's own mean. On route-clkpad the flow's pin
+# (u_ingress.g_open_row[12].row[0]) sat later than sign-off's at FF, so this
+# session read the scan_in paths' hold 21 ps better than sign-off (+3.0 ps
+# against -18.4 ps). Here each corner's offset between the two pins is taken
+# off the slack of every hold path from an input, and the endpoints still
+# under the margin get delay cells in front of their pin.
+proc reference_offsets {} {
+    set offsets {}
+    foreach key [array names ::clock_arrival::chosen] {
+        set pin $::clock_arrival::chosen($key)
+        set clock [lindex [split $key ,] 0]
+        if {[dict exists $offsets $clock]} {
+            error "eco: more than one reference pin chosen for $clock in this session"
+        }
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict size $means]} {
+            error "eco: no clock arrivals measured for $clock"
+        }
+        set chosen [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+        dict for {corner mean} $means {
+            set best {}
+            dict for {candidate corners} $pins {
+                if {![dict exists $corners $corner]} {
+                    continue
+                }
+                set off [expr {abs([dict get $corners $corner] - $mean)}]
+                if {$best eq "" || $off < [lindex $best 0]} {
+                    set best [list $off [dict get $corners $corner]]
+                }
+            }
+            if {$best eq "" || ![dict exists $chosen $corner]} {
+                error "eco: no register arrival for $clock at $corner"
+            }
+            set offset [sta::time_sta_ui [expr {[dict get $chosen $corner] - [lindex $best 1]}]]
+            dict set offsets $clock $corner $offset
+            puts [format "eco: %s reference %s at %s is %.1f ps off the register nearest that corner's mean" \
+                $clock [sta::get_full_name $pin] $corner $offset]
+        }
+    }
+    if {![dict size $offsets]} {
+        error "eco: the SDC chose no reference pin (at_mean_arrival), so the port offsets are unknown"
+    }
+    return $offsets
+}
+
+# The worst hold path from an input to each endpoint, at each corner, with its
+# slack moved by the offset: {endpoint {slack corner port}}.
+proc port_hold_slacks {offsets limit {to {}}} {
+    set found {}
+    set inputs [all_inputs -no_clocks]
+    foreach corner $::env(CORNERS) {
+        set worst_offset 0
+        dict for {clock corners} $offsets {
+            if {[dict exists $corners $corner]} {
+                set worst_offset [expr {max($worst_offset, [dict get $corners $corner])}]
+            }
+        }
+        set args [list -from $inputs -path_delay min -scenes $corner -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max [expr {$limit + $worst_offset}]]
+        if {[llength $to]} {
+            lappend args -to $to
+        }
+        foreach path [find_timing_paths {*}$args] {
+            set clock [get_full_name [get_property $path startpoint_clock]]
+            if {![dict exists $offsets $clock $corner]} {
+                error "eco: no reference offset for $clock at $corner, on the path to [get_full_name [get_property $path endpoint]]"
+            }
+            set slack [expr {[get_property $path slack] - [dict get $offsets $clock $corner]}]
+            if {$slack >= $limit} {
+                continue
+            }
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {![dict exists $found $endpoint] || $slack < [lindex [dict get $found $endpoint] 0]} {
+                dict set found $endpoint [list $slack $corner [get_full_name [get_property $path startpoint]]]
+            }
+        }
+    }
+    return $found
+}
+
+proc port_hold_cells {block margin} {
+    set cell [expr {[env_var_exists_and_non_empty ECO_PORT_HOLD_CELL] ? $::env(ECO_PORT_HOLD_CELL) : "HB4xp67_ASAP7_75t_R"}]
+    if {[get_lib_cells -quiet */$cell] eq ""} {
+        error "eco: the port hold cell $cell is in no library"
+    }
+    set setup_guard [expr {[env_var_exists_and_non_empty ECO_HOLD_SETUP_GUARD] ? $::env(ECO_HOLD_SETUP_GUARD) : 30}]
+    set offsets [reference_offsets]
+    set misses [port_hold_slacks $offsets $margin]
+    puts "eco: [dict size $misses] endpoints of input ports under $margin ps of hold as sign-off times them"
+    set added 0
+    dict for {endpoint miss} $misses {
+        lassign $miss slack corner port
+        set cells 0
+        while {$slack < $margin} {
+            if {$cells >= 6} {
+                puts [format "eco: %s still %.1f ps at %s after %d delay cells" $endpoint $slack $corner $cells]
+                break
+            }
+            if {[get_pins -quiet $endpoint] eq ""} {
+                puts [format "eco: %s is a port, left at %.1f ps of hold" $endpoint $slack]
+                break
+            }
+            set setup_slack [get_property [get_pins $endpoint] slack_max]
+            if {$setup_slack eq "" || $setup_slack < $setup_guard} {
+                puts [format "eco: %s left at %.1f ps of hold: setup slack %s" $endpoint $slack $setup_slack]
+                break
+            }
+            set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
+            set location [[$iterm getInst] getLocation]
+            set dbu [$block getDbUnitsPerMicron]
+            set name port_hold_[incr ::port_hold_count]
+            insert_buffer -buffer_cell $cell -load_pins [list $endpoint] \
+                -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr cells
+            incr added
+            set now [port_hold_slacks $offsets $margin [get_pins $endpoint]]
+            set slack [expr {[dict exists $now $endpoint] ? [lindex [dict get $now $endpoint] 0] : $margin}]
+            if {[dict exists $now $endpoint]} {
+                set corner [lindex [dict get $now $endpoint] 1]
+            }
+        }
+        puts [format "eco: %s from %s: %d delay cells, hold %s at %s" $endpoint $port $cells \
+            [expr {$slack < $margin ? [format "%.1f ps" $slack] : "over the margin"}] $corner]
+    }
+    set left [port_hold_slacks $offsets 0]
+    puts "eco: $added delay cells at input-port hold endpoints, [dict size $left] endpoints left under 0 ps"
+}
+
 # repair
 # Setup first, where the slow corner binds, then hold, where the fast one does.
 # Repair starts from the extracted parasitics, but every net that it changes
@@ -407,6 +547,7 @@ if {$mode eq "reroute"} {
     # Only the endpoints under the ECO's hold margin get buffers, and setup
     # keeps its margin of 0, as repair_timing holds it.
     log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+    port_hold_cells $block $hold_margin
 }
 
 # legalization of new and resized cells
@@ -591,12 +732,56 @@ if {[llength $unrouted]} {
 global_connect
 
 # router markers
-if {![file exists $drc_report]} {
-    error "eco: the router wrote no marker report $drc_report"
+proc read_markers {drc_report} {
+    if {![file exists $drc_report]} {
+        error "eco: the router wrote no marker report $drc_report"
+    }
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach {- names} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $names] {
+            dict set nets $name 1
+        }
+    }
+    return [list [regexp -all -line {^\s*bbox = } $text] [dict keys $nets]]
 }
-set report [open $drc_report]
-set markers [regexp -all -line {^\s*bbox = } [read $report]]
-close $report
+
+# On route-clkpad the router left 50 markers (shorts and end-of-line spacing
+# on M6 and M7) from its sixth pass to its last, all on the two nets around
+# one delay cell and their neighbours, whose wires it kept. Every signal net
+# named by a marker loses its wire, and the route runs once more. Markers that
+# remain withdraw the whole hold step: 5_2_route.odb stays as the swap step
+# wrote it, and the hold misses go to sign-off as they are.
+lassign [read_markers $drc_report] markers marker_nets
+set first_markers $markers
+if {$markers} {
+    set ripped 0
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [signal_net $net] && [$net getSigType] ne "CLOCK"} {
+            destroy_wire $net
+            dict set reroute $name $net
+            incr ripped
+        }
+    }
+    puts "eco: $markers router markers on [llength $marker_nets] nets; $ripped signal nets routed again without their wires"
+    lassign [route_once $route_args $drc_report] failed message
+    if {$failed} {
+        error "eco: detailed_route failed on the marker nets: $message"
+    }
+    if {![design_is_routed]} {
+        error "eco: nets are left unrouted after the route of the marker nets"
+    }
+    global_connect
+    lassign [read_markers $drc_report] markers marker_nets
+}
+if {$markers} {
+    puts "eco: hold step withdrawn: $markers router markers remain (first route $first_markers), on [lrange $marker_nets 0 9]; 5_2_route.odb and 5_2_route.spef stay as the swap step wrote them"
+    puts "eco: done"
+    exit
+}
 
 # The database is written under a second name and takes the place of the
 # routed one only at the end, so an ECO that stops leaves 5_2_route.odb as
@@ -608,6 +793,7 @@ extract_corners $eco_db $::env(RESULTS_DIR)/5_2_route.spef
 lassign [timing_figures] setup_wns setup_tns hold_wns
 puts [format "eco: after setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps, %d cells added, %d resized, %d nets rerouted, router markers %d" \
     $setup_wns $setup_tns $hold_wns $added $resized [dict size $reroute] $markers]
+puts "eco: router markers after the first route $first_markers"
 
 file rename -force $eco_db $routed_db
 puts "eco: done"
