@@ -58,10 +58,15 @@ global_connect
 # constraints
 # Port budgets count from the mean clock arrival, which exists only now. The
 # flow's own SDC between stages has lost the derates and driving cells, so
-# the file is read again here and in the later stages.
+# the file is read again here and in the later stages. The input budgets
+# count from the register nearest the mean clock arrival, chosen when the SDC
+# is read, so the wires are estimated first: chosen without them, the register
+# on route-clkpad lay 35.7 ps after the mean at FF once the wires were
+# extracted, and the flow read the scan_in hold paths that much better than
+# sign-off did.
 set ::clock_tree_built 1
-source $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
+source $::env(FUNCTIONAL_SDC)
 
 # SLVT clock cells
 # The tree is built in LVT. When the latest register or macro clock pin arrives
@@ -146,13 +151,18 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max($pin_y, $core_ly + 1.0), $core_uy - 1.0)}]
     $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     lappend port_buffers $buffer
     puts [format "post_cts: %s driven from %.1f um away with %d loads in the block, buffered at its pin" \
         [$bterm getName] $distance $loads]
 }
 puts "post_cts: [llength $port_buffers] output ports buffered at their pins"
+# global_connect skips a cell marked dont_touch (ODB-0383), which on
+# route-roots left the buffers' VDD and VSS on no net through sign-off, so
+# the buffers are marked only once their supplies are tied.
 global_connect
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # repair

@@ -10,8 +10,11 @@ source $::env(FLOW_SCRIPTS)/set_rc.tcl
 # constraints
 # The SDC that the flow writes between stages has lost the derates, the
 # driving cells and the case analysis, so the repair after global routing
-# would otherwise run without them.
+# would otherwise run without them. The wires are estimated before it is read,
+# since the register that the input budgets count from is chosen then
+# (flow/post_cts.tcl, constraints).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source $::env(FUNCTIONAL_SDC)
 
 pad_wide_cells
