@@ -58,8 +58,13 @@ proc place_in_row {inst x y} {
 # along x, each placed on the flop nearest the middle of its group. Synthesis
 # gives ICGx1 in RVT, which is too weak even for that, so every gate becomes an
 # ICGx4 in LVT.
+# A group also spans at most CTS_GATE_SPAN um in x (30 by default). Cut by count
+# alone, a group of 14 flops on route-roots spanned 134 um, and since the tree
+# builder no longer buffers the gated nets (runs/cts-roots.rst), the gate drove
+# that wire alone: sign-off read 149 ps of clock slew at TT there, against 60.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set group_size 16
+set group_span [um_to_dbu [expr {[info exists ::env(CTS_GATE_SPAN)] ? $::env(CTS_GATE_SPAN) : 30}]]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -77,11 +82,32 @@ foreach gate $gates {
             lappend sinks [list $iterm $x $y]
         }
     }
-    set count [llength $sinks]
-    set groups [expr {($count + $group_size - 1) / $group_size}]
     set sinks [lsort -integer -index 1 $sinks]
+    # runs of flops along x no wider than the span, then each run cut evenly
+    # into groups of at most group_size
+    set runs {}
+    set run {}
+    foreach sink $sinks {
+        if {[llength $run] && [lindex $sink 1] - [lindex $run 0 1] > $group_span} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $sink
+    }
+    if {[llength $run]} {
+        lappend runs $run
+    }
+    set member_groups {}
+    foreach run $runs {
+        set count [llength $run]
+        set pieces [expr {($count + $group_size - 1) / $group_size}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            lappend member_groups [lrange $run [expr {$piece * $count / $pieces}] [expr {($piece + 1) * $count / $pieces - 1}]]
+        }
+    }
+    set groups [llength $member_groups]
     for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $sinks [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        set members [lindex $member_groups $group]
         set sum_x 0
         set sum_y 0
         foreach member $members {
