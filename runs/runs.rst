@@ -237,3 +237,33 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - \-
      - \-
      - cts-roots.rst
+   * - route-roots
+     - 932bde5 up to global route, ab0326c for the detailed route and ECO, b04722e's final stage
+     - two whole sign-off runs (FAIL: slack; open: clocks, electrical; grid and ir pass)
+     - -30.9 (global routes), -90.1 extracted before the ECO, -42.0 by sign-off
+     - -0.22 (global routes), -9.45 extracted, -1.04 by sign-off
+     - +8.0 (global routes), +3.1 at FF by sign-off
+     - 0
+     - router: 0 markers after 20 passes (1 h 33 min), 0 after the ECO; sign-off DRC, routing and LVS pass
+     - 14,896 (sign-off)
+     - route-roots.rst
+   * - grt-sdc
+     - b04722e (wires estimated before the SDC is read)
+     - global route, on route-roots' placement, 3 and 4 threads
+     - -74.1 (global routes)
+     - -1.24
+     - +8.0
+     - 0
+     - \-
+     - \-
+     - route-roots.rst
+   * - grt-span
+     - 587a737 (gate groups at most 30 um wide)
+     - global route, on route-roots' placement, 3 and 4 threads
+     - -33.0 (global routes)
+     - -0.19
+     - +8.0
+     - 0
+     - \-
+     - \-
+     - route-roots.rst
