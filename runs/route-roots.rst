@@ -178,9 +178,9 @@ The own checks on 6_final.odb::
     supply shorts: PASS (3_place.odb)
 
 Insertion fell from 426.6 to 353.7 ps, 3.7 ps over the limit, but the skew rose from 73.1 to 88.1 ps: the earliest
-flops now sit behind gates that drive them directly. `make views` and `make check-views` ran on the first final
-database (before the final stage ran again; the routed geometry is the same) and passed all 10 items, every port
-within 1.2 ps of the block at SS, TT and FF.
+flops now sit behind gates that drive them directly. `make views` and `make check-views` ran on both final
+databases (the routed geometry is the same) and passed all 10 items both times, every port within 1.2 ps of the
+block at SS, TT and FF; the own checks gave the same figures on both.
 
 .. figure:: route-roots.png
 
