@@ -204,6 +204,19 @@ compare to each other, not exactly to route-roots'):
   placement estimate: 231, worst 92.7 ps, against 1,554, worst 201.9 ps, on route-roots' tree database. Global
   route (25 minutes): -33.0 ps, TNS -0.19 ns, hold +8.0 ps, no overflow.
 
+Detailed route of the tree with 30 um gate groups (route-span)
+--------------------------------------------------------------
+
+The global route of commit 587a737 above (its flow files, in a separate worktree and build folder) was routed in
+detail at 12 threads, the first half hour beside other jobs on the machine::
+
+    passes 0 to 16: 67,778, 24,744, 23,003, 3,043, 941, 460, 226, 164, 97, 63, 26, 10, 10, 1, 1, 1, 0
+    [INFO DRT-0267] cpu time = 15:25:06, elapsed time = 01:38:05, memory = 31027.52 (MB), peak = 41569.00 (MB)
+
+Clean after 17 passes in 1 h 38 min (1 h 40 min for the step, 42.6 GB peak), against route-roots' 20 passes in 1 h
+33 min. The ECO's first extraction of the clean route read ``eco: before (vt_swap) setup WNS -87.5 ps, TNS -7382 ps, hold WNS -0.3 ps`` (route-roots: -90.1 ps, -9,450 ps, -1.4 ps); the ECO was stopped there for time. It was not taken through the ECO, GDS or sign-off in this session, so its clock and signal
+slew have not been judged by sign-off.
+
 What this run leaves
 --------------------
 

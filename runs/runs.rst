@@ -267,3 +267,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - \-
      - \-
      - route-roots.rst
+   * - route-span
+     - 587a737 (gate groups at most 30 um wide), detailed route of grt-span
+     - detailed route (not taken through the ECO or sign-off)
+     - -33.0 (global routes), -87.5 extracted before the ECO
+     - -0.19 (global routes), -7.38 extracted
+     - +8.0 (global routes), -0.3 extracted
+     - 0
+     - router: 0 markers after 17 passes (1 h 38 min, 42.6 GB)
+     - \-
+     - route-roots.rst

@@ -40,7 +40,9 @@ Hold, the static drop (1.03% VDD, 1.36% VSS), DRC, LVS and routing pass.
 Since that run, and not yet routed: commit 587a737 cuts each clock gate's flops into groups at most 30 um wide (on
 route-roots' placement: clock pins over 60 ps on the estimate from 1,554 to 231, global route -33.0 ps with no
 overflow), flow/scan_enable_tree.tcl cuts scan_en leaves to 32 loads, post_cts.tcl ties the port buffers' supplies
-before marking them, and the tree step and global route estimate wires before the SDC is read (b04722e).
+before marking them, and the tree step and global route estimate wires before the SDC is read (b04722e). The tree
+of 587a737 routed clean after 17 passes in 1 h 38 min and read -87.5 ps of setup and -0.3 ps of hold extracted
+before its ECO (route-roots: -90.1 ps and -1.4 ps); its ECO, GDS and sign-off have not run (runs/route-roots.rst).
 
 Earlier runs (runs/runs.rst): route-clkpad (08ece59) routed clean in 2 h 45 min and read -167.1 ps by sign-off;
 route-ao221 and route-s3-full before it -98.5 ps (flow's extraction, after swaps) and -386.4 ps. The ECO's
