@@ -249,8 +249,11 @@ if {$mode eq "vt_swap"} {
     # every net that it touches from the global routes, so the slack that it
     # reaches is not the extracted one. Each round therefore ends with the
     # swaps written and extracted, and the next round starts from that
-    # extraction. ECO_SETUP_ROUNDS sets the count.
-    set setup_rounds [expr {[env_var_exists_and_non_empty ECO_SETUP_ROUNDS] ? $::env(ECO_SETUP_ROUNDS) : 2}]
+    # extraction. ECO_SETUP_ROUNDS sets the count. On route-roots the first
+    # two rounds took the extracted setup slack from -90.1 to -55.5 and
+    # -42.0 ps, so the default is four rounds; the loop ends early once
+    # setup is met.
+    set setup_rounds [expr {[env_var_exists_and_non_empty ECO_SETUP_ROUNDS] ? $::env(ECO_SETUP_ROUNDS) : 4}]
     for {set round 1} {$round <= $setup_rounds} {incr round} {
         repair_timing_helper -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal -max_iterations $setup_iterations
