@@ -241,14 +241,15 @@ test-floorplan:
 		openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # Full sign-off: every stage from a clean checkout to GDS, then the whole
-# sign-off run and the own checks. The checks run even when the sign-off run
-# fails, and the target fails when either did.
+# sign-off run (its figures recorded in runs/signoff.csv) and the own checks.
+# The checks run even when the sign-off run fails, and the target fails when
+# either did.
 SIGNOFF_THREADS := 8
 
 .PHONY: signoff
 
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/full || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
