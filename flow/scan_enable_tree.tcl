@@ -59,37 +59,18 @@ foreach iterm [$scan_enable getITerms] {
 set loads [llength [$scan_enable getITerms]]
 
 # leaf buffers
-# A tile holds up to about 80 loads where the flops are dense, and a BUFx4 leaf
-# over 70 to 83 loads broke the slew limit on route-roots' extracted route
-# (0.32 ns; 56 of sign-off's 275 pins over it at SS). A tile with more than
-# leaf_loads loads is cut along x into leaves of at most that many.
-set leaf_loads 32
 set leaves [dict create]
 set index 0
-dict for {key tile_iterms} $tiles {
+dict for {key iterms} $tiles {
     lassign $key column row
-    set count [llength $tile_iterms]
-    set pieces [expr {($count + $leaf_loads - 1) / $leaf_loads}]
-    set sorted {}
-    foreach iterm $tile_iterms {
-        lappend sorted [list [lindex [$iterm getAvgXY] 1] $iterm]
-    }
-    set sorted [lsort -integer -index 0 $sorted]
-    for {set piece 0} {$piece < $pieces} {incr piece} {
-        set iterms {}
-        foreach entry [lrange $sorted [expr {$piece * $count / $pieces}] [expr {($piece + 1) * $count / $pieces - 1}]] {
-            lappend iterms [lindex $entry 1]
-        }
-        set name scan_en_leaf_$index
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] \
-            -load_pins [sta_pins $iterms] \
-            -location [centroid $iterms] -buffer_name $name -net_name $name
-        dict lappend leaves [list [expr {$column / $group_columns}] [expr {$row / $group_rows}]] \
-            [buffer_input [lindex $iterms 0]]
-        incr index
-    }
+    set name scan_en_leaf_$index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] \
+        -load_pins [sta_pins $iterms] \
+        -location [centroid $iterms] -buffer_name $name -net_name $name
+    dict lappend leaves [list [expr {$column / $group_columns}] [expr {$row / $group_rows}]] \
+        [buffer_input [lindex $iterms 0]]
+    incr index
 }
-set leaf_count $index
 
 # group buffers
 set index 0
@@ -130,4 +111,4 @@ foreach inst [$block getInsts] {
         incr new_cells
     }
 }
-puts "scan_en tree: $loads pins behind $leaf_count leaf buffers in [dict size $tiles] tiles, $groups group buffers and one root buffer ($new_cells cells)"
+puts "scan_en tree: $loads pins behind [dict size $tiles] leaf buffers, $groups group buffers and one root buffer ($new_cells cells)"
