@@ -1,6 +1,10 @@
 # Clock insertion delay and skew at the registers, and the SLVT share, at the slow corner
 # usage: CHECK_ODB=<database after clock tree synthesis> [CHECK_CASE=<tests/cases/*.tcl>] \
-#            openroad -no_init -exit scripts/clock_report.tcl
+#            [CHECK_CORNER=SS|FF] openroad -no_init -exit scripts/clock_report.tcl
+# The limits (350 ps of insertion and 80 ps of skew for ctrl_clk) are the
+# specification's at SS. With CHECK_CORNER=FF the script reads the fast
+# libraries and prints the clock figures for the chip's clock balance without
+# judging them; the SLVT share is judged at either corner.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set results {}
@@ -83,15 +87,21 @@ if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform [file join $flow_home platforms asap7]
 
-# slow-corner libraries, as the flow reads them with CORNER = WC
+# slow-corner libraries, as the flow reads them with CORNER = WC, or the
+# fast ones
+set corner [expr {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne "" ? $::env(CHECK_CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+    stop "CHECK_CORNER must be SS or FF, not $corner"
+}
+set corner_label [dict get {SS "SS 0.63 V 100 C" FF "FF 0.77 V 0 C"} $corner]
 set libraries {}
 foreach vt {LVT RVT SLVT} {
     foreach name [list \
-        asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-        asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
+        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
         lappend libraries [file join $platform lib NLDM $name]
     }
 }
@@ -147,7 +157,7 @@ if {$routed} {
 if {[info exists ::env(CHECK_CASE)] && [catch {source $::env(CHECK_CASE)} message]} {
     stop "$::env(CHECK_CASE) did not run: $message"
 }
-puts "clock_report on [file tail $::env(CHECK_ODB)], SS 0.63 V 100 C, propagated clocks, parasitics $parasitics"
+puts "clock_report on [file tail $::env(CHECK_ODB)], $corner_label, propagated clocks, parasitics $parasitics"
 
 # Timing is brought up to date before any pin is queried. With parasitics read
 # from a SPEF file, asking for a pin's arrival first crashes this OpenSTA.
@@ -210,7 +220,7 @@ proc latencies {entries} {
     return [list [lindex $values 0] [lindex $values end] [llength $values] $direct $earliest_early]
 }
 
-foreach {clock judged} {ctrl_clk 1 fab_clk 0} {
+foreach {clock judged} [list ctrl_clk [expr {$corner eq "SS"}] fab_clk 0] {
     set all {}
     set built 1
     foreach kind {flop macro} {
@@ -297,7 +307,7 @@ foreach result $results {
         incr failed
     }
 }
-if {$failed || [llength $results] < 6} {
+if {$failed || [llength $results] < ($corner eq "SS" ? 6 : 1)} {
     puts "clock_report: $failed of [llength $results] items failed"
     exit 1
 }
