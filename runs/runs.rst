@@ -277,3 +277,23 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - router: 0 markers after 17 passes (1 h 38 min, 42.6 GB)
      - \-
      - route-roots.rst
+   * - release-a
+     - 21e0912 (all of the above and scan_en leaves of at most 32 loads), clean checkout, ``make signoff``
+     - detailed route, stopped 25 minutes in
+     - -160.2 (global routes)
+     - -9.52
+     - +4.6
+     - not kept
+     - \-
+     - \-
+     - release.rst
+   * - grt-slew
+     - 4df3b70 (slew step after the global-route repair), on route-span's tree database, 4 threads
+     - global route
+     - -126.4 (global routes; -32.8 before the step)
+     - -13.63
+     - +8.0
+     - 0
+     - \-
+     - \-
+     - release.rst
