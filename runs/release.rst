@@ -146,3 +146,67 @@ The clone of 4df3b70 was in its global-route stage, before the stage's final hoo
 checkout was fast-forwarded to c192789 there (07:28 UTC, 43 minutes into the run). The two commits differ only in
 flow/post_global_route.tcl and flow/load_slew.tcl, which only that hook reads, and no make rule depends on either,
 so every stage of the run is that of c192789. It is not a run started from a clean checkout of c192789.
+
+Stages and wall time::
+
+    tree step:     post_cts: 946 hold buffers
+                   post_cts: setup WNS 0.4 ps, TNS 0 ps, hold WNS 7.5 ps, utilization 54.3%
+    global route:  global route: setup WNS -33.0 ps, TNS -191 ps, hold WNS 8.0 ps, utilization 54.4%   (no overflow)
+    detailed route, passes 0 to 16: 55,734, 23,916, 22,530, 2,944, 922, 451, 226, 162, 97, 63, 26, 10, 10, 1, 1, 1, 0
+                   Elapsed time: 1:12:53[h:]min:sec ... Peak memory: 42329876KB
+    ECO:           eco: before (vt_swap) setup WNS -87.5 ps, TNS -7382 ps, hold WNS -0.3 ps
+                   eco: setup round 1, extracted setup WNS -60.2 ps, TNS -3632 ps, ... 343 cells swapped so far
+                   eco: setup round 2, extracted setup WNS -41.7 ps, TNS -1771 ps, ... 498 cells swapped so far
+                   eco: setup round 3, extracted setup WNS -39.4 ps, TNS -519 ps, ... 614 cells swapped so far
+                   eco: setup round 4, extracted setup WNS -25.6 ps, TNS -282 ps, ... 742 cells swapped so far
+                   eco: 385 pins over their slew limit after 56 swaps
+                   eco: after setup WNS -25.6 ps, TNS -291 ps, hold WNS 3.3 ps, 803 cells swapped in threshold voltage, routes kept
+                   eco: nothing to repair in hold_buffers, 5_2_route.odb kept as it is
+    make signoff:  Elapsed (wall clock) time (h:mm:ss or m:ss): 3:21:53    Maximum resident set size (kbytes): 42329876
+    make views, make check-views: 552 s
+
+The detailed route was clean after 17 passes in 1 h 13 min, and the whole ``make signoff`` (synthesis to GDS, the
+whole sign-off run at -j 8 and the own checks) took 3 h 22 min with a 42.3 GB peak, inside the five hours that a
+release run from a clean checkout is allowed on this machine. The ECO's fourth round still gained 13.8 ps. Its
+hold step found nothing to mend, so its marker reroute is still not exercised.
+
+Sign-off::
+
+    SIGNOFF OPEN papayo_bwr (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.02559 ns (at least 0), u_selector.pick_partid[2]$_SDFF_PN0_/QN to u_window.read_entries[6]$_SDFF_PN0_/D; 45 of 29089 endpoints miss, by 0.2911 ns in all
+    fail slew/func/SS: 359 pins over; worst _174744__db/A1 0.4194 ns (at most 0.32)
+    fail slew/func/TT: 74.848 ps (at most 60), u_window.u_wr_order.column[29].pair[13].first$_DFF_P_/CLK; 58 of 13974 pins over
+    drop/VDD: 1.0259 % (at most 3), 7.18 mV at u_desc_rd0.u_macro;  drop/VSS: 1.3647 % (at most 3), 9.55 mV at u_desc_wr0.u_macro
+
+Every open item is a row of signoff/pending. The lock check reads "there is no ../shared/lock, so nothing was
+compared": the clone sat in a folder without the locked limits beside it. The limits in signoff/ are the locked
+ones (``make test`` compares them in CI); this run did not compare them. Hold passes at every corner and mode
+(+3.3 ps at FF, +10.6 ps at TT, +20.7 ps at SS). Power 75.9 mW at TT over the workload window (macros 47.5,
+clock 12.4, sequential 9.1, combinational 6.8 mW).
+
+Own checks (``make checks`` inside ``make signoff``)::
+
+    PASS ctrl_clk flops insertion   349.6 ps (limit 350), 13890 pins
+    PASS ctrl_clk flops skew        78.0 ps (limit 80), from 271.7 to 349.6 ps
+    FAIL ctrl_clk macros insertion  352.0 ps (limit 350), 16 pins, latest u_part_state.u_macro/wclk
+    PASS ctrl_clk macros skew       13.1 ps (limit 80), from 338.9 to 352.0 ps
+    FAIL ctrl_clk register skew     80.4 ps (limit 80) over 13906 flop and macro clock pins
+    PASS slvt_share                 17.8% (limit 35), 19016 SLVT of 106543 standard cells
+    FAIL clock_trunk      660 wire segments off M6 and M7 beyond pin access
+    PASS padding          0 of 34545 cells with five or more signal pins lack a free site on a side
+    PASS reserved_tracks  0 block shapes on reserved M5 and M6 tracks
+    scan_shift: all 17 chains shift
+    reset_xcheck: all 6 control outputs known   (on the RTL and on 6_final.v)
+    supply shorts: PASS, no VDD shape touches a VSS shape   (3_place.odb)
+
+At FF (``CHECK_CORNER=FF``, same database, not judged): ctrl_clk flops 230.0 ps latest, 47.0 ps skew; macros
+232.1 ps, 7.1 ps; fab_clk 92.0 ps, 13.9 ps.
+
+``make check-views`` passed all 10 items on the views of this run: every port's setup on the late and hold on the
+early model within 1.3 ps of the routed block at SS, TT and FF (worst at ``mesh_req_throttle[8]``), pins on their
+edges and layers, VDD and VSS only on M9, and no abstract shape on the reserved tracks.
+
+Against route-roots (the previous whole run): setup -42.0 to -25.6 ps (86 to 45 endpoints), clock slew at TT
+149.2 ps at 521 pins to 74.8 ps at 58, flop insertion 353.7 to 349.6 ps and flop skew 88.1 to 78.0 ps (both now
+pass), signal slew 275 to 359 pins at SS (the scan_en leaves are as in route-roots, and the ECO's swaps changed
+other drivers), clock-layer segments 662 to 660.

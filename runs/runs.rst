@@ -297,3 +297,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - \-
      - \-
      - release.rst
+   * - release
+     - c192789 (route-span's flow, four ECO swap rounds), clone of 4df3b70 fast-forwarded before global routing's hook
+     - sign-off, own checks, views (``make signoff`` 3 h 22 min)
+     - -25.6 by sign-off; -33.0 global routes, -87.5 extracted before the ECO
+     - -0.29
+     - +3.3 (FF)
+     - 0
+     - router: 0 markers after 17 passes (1 h 13 min, 42.3 GB); sign-off DRC, LVS and routing pass
+     - 14,926
+     - release.rst
