@@ -9,18 +9,26 @@ which enters at the southwest corner from the PHY's clock spine, and the AHB-Lit
 which is asynchronous to it. What is seen at the ports cycle by cycle is specified in doc/interface.rst, and the
 floorplan and clocking are derived in doc/plan.rst.
 
-The block is not signed off. Every layout figure here comes from run route-split (RTL of commit 1d2f0b7, flow of
-commit 8699fa4), the one run that has reached GDS, unless another run is named. Its detailed route had one pass
-and is not clean, and its whole sign-off run ended in ``SIGNOFF FAIL``. signoff/pending lists every miss with its
-figure, and runs/route-split.rst records the run. Since then the RTL has taken the fixes of DR-16 and DR-17, and
-the flow has a new power grid, a new scan order and a smaller hold margin. The outline, the pins and the
-constraints have not changed. Every figure below will be replaced by the release run's.
+The block is not signed off. Every layout figure here comes from the release run (runs/release.rst): ``make
+signoff`` and ``make views`` at the pinned thread counts, with every stage from the flow of commit c192789 and the
+netlist of the frozen RTL (659c70f), unless another run is named. Its whole sign-off run ended in ``SIGNOFF FAIL``,
+and signoff/pending lists every miss with its figure.
 
-``make views`` writes the hand-off views into build/views: GDS, LEF abstract, netlists with and without supply
-pins, SPEF, a late and an early Liberty timing model for each of the slow, typical and fast corners, and the SDC
-of both modes. The views that exist were written from route-split's database, so they carry its one-pass route and
-its earlier power grid (see Supply pins). The kit has no GDS for the fakeregfile macros, so their cells are empty in
-the block's GDS.
+Partly updated: the opening, pins, supply pins and scan chains carry the release run's figures; the clock,
+power, drop and layer sections below still carry route-split's and are marked by their run. The release run's own
+figures for them: ``ctrl_clk`` mean arrival 281.3 ps at SS, 221.3 ps at TT, 189.8 ps at FF (sign-off), flop
+insertion 349.6 ps and skew 78.0 ps at SS and 230.0 ps and 47.0 ps at FF, macros 352.0 ps at SS and 232.1 ps at FF
+(scripts/clock_report.tcl, FF with CHECK_CORNER=FF); ``fab_clk`` mean 118.3, 91.8 and 77.5 ps; port registers
+within 21.8 ps of the mean at SS; power 75.9 mW at TT (macros 47.5 mW, an estimate); static drop 1.03% VDD and 1.36%
+VSS by sign-off; 660 clock segments off M6 and M7 and 0 shapes on reserved tracks; setup -25.6 ps at SS by
+sign-off.
+
+``make views`` writes the hand-off views into build/views from the release run's final database: GDS, LEF
+abstract, netlists with and without supply pins, SPEF, a late and an early Liberty timing model for each of the
+slow, typical and fast corners (each corner in a session of its own), and the SDC of both modes. The kit has no
+GDS for the fakeregfile macros, so their cells are empty in the block's GDS, and every timing figure that passes
+through a macro rests on their typical-only Liberty and is an estimate (build/views/papayo_bwr.estimates.txt lists
+those views).
 
 OpenSTA's model writer keeps one clock-to-output arc per output and builds it from the late arrival, so a top that
 timed hold on it would see each output change as late as it ever does. On route-s3-full that is up to 242 ps later
@@ -48,8 +56,8 @@ Signal pins
 Pins are placed by flow/floorplan.tcl on tracks, in the same place in every run. North and south pins are on M5,
 on tracks that are not reserved (see Layers and tracks), and west pins are on M4. Each pin is a 24 nm wide and
 200 nm deep rectangle at the die edge. Positions are the pin centers in um from the die origin at the southwest
-corner, along x on the north and south edges and along y on the west edge. They were read from route-split's
-routed database.
+corner, along x on the north and south edges and along y on the west edge. They were read from the release run's
+LEF abstract with scripts/pin_table.py.
 
 .. list-table:: North edge, M5, 112 pins at a pitch of 1.34 to 1.44 um, bit 0 at the west end
    :header-rows: 1
@@ -251,9 +259,7 @@ and the pairs centered on the core.
    * - Connection
      - Each strap is a pin of its net along its whole length. The chip's grid lands on them from above.
 
-These positions follow from the current flow/pdn.tcl and were read from a floorplan database built with it. The
-database of route-split, and so the views written from it, still has the earlier M9 straps, one strap every 10 um with
-VSS and VDD in turn, 11 of each net (VSS centered at 7.16 + 20 *k* um, VDD at 17.16 + 20 *k* um).
+These positions were read from the release run's LEF abstract with scripts/pin_table.py.
 
 Inside the block, horizontal M8 straps 0.8 um wide run in VSS and VDD pairs every 5 um, and vertical M7 and M5
 straps every 2.688 um join them to the M1 and M2 rails and to every macro's M4 supply pins. Extra M5 and M7 straps
@@ -610,7 +616,7 @@ either mode, so it must be stable before the first clock edge of a shift or a ca
 In ``shift`` both clocks run at 10 ns (100 MHz), and the scan ports are budgeted at 4.0 ns each way
 (constraints/papayo_bwr.shift.sdc).
 
-.. list-table:: Chains of route-split (13,963 scan flops)
+.. list-table:: Chains of the release run (13,974 scan flops, scan_chains.tsv of its flow folder)
    :header-rows: 1
    :widths: 25 20 15 40
 
@@ -628,17 +634,16 @@ In ``shift`` both clocks run at 10 ns (100 MHz), and the scan ports are budgeted
      - same polarity
    * - 16
      - ``fab_clk``
-     - 73
-     - inverted
+     - 84
+     - same polarity
 
 Every flop is an SDFH cell, which passes its inverted state (QN) to the next scan input, so a chain of odd length
 inverts. The ``ctrl_clk`` flops are cut into 16 bands of equal count, so the chain lengths follow from the flop
 count. Each ``scan_in`` has a buffer, and each ``scan_out`` is gated with ``scan_en``, so it reads 0 in
-functional mode. The flow now also puts a buffer between each gate and its ``scan_out`` pin, which route-split
-did not have. Synchronizer flops are kept off the chain ends. The chains are stitched by location after
+functional mode, with a buffer between each gate and its ``scan_out`` pin. Synchronizer flops are kept off the
+chain ends. The chains are stitched by location after
 global placement (flow/scan_stitch.tcl), which writes the order of every chain to scan_chains.tsv in the flow's
-results folder. Patterns must be made from that list of the release run. On route-split's final netlist all 17
-chains shift in the project's scan shift simulation.
+results folder. Patterns must be made from that list of the release run. On the release run's final database all 17 chains shift in the project's scan shift simulation.
 
 
 Where the figures come from

@@ -11,17 +11,61 @@ port on the 250 MHz fabric clock. The block is built flat in ASAP7 at 800 MHz wi
 The specification is doc/plan.rst (design, derivations, floorplan and clocking) and doc/interface.rst (ports,
 registers, timing, resets, ordering). doc/design_review.rst answers the review findings.
 
-![Placement by unit, 226.4 x 141.5 um, run route-s3](runs/route-s3-units.png)
+![Placement by unit, 226.4 x 141.5 um, release run](runs/release-units.png)
 
-The picture is the clock-tree database of run route-s3 (netlist of commit 18a8900, RTL of 659c70f), which run
-route-s3-full routed clean, drawn by scripts/unit_cells.tcl and scripts/unit_picture.py: window blue, accounting
-green, ingress orange, register control purple, selector red, macros dark grey (ingress in the northeast corner,
-accounting in the southeast), ports black on the north, south and west edges, and the ctrl_clk trunk from the
-southwest corner in red.
+The picture is the global-route database of the release run (commit c192789, runs/release.rst), drawn by
+scripts/unit_cells.tcl and scripts/unit_picture.py: window blue, accounting green, ingress orange, register
+control purple, selector red, macros dark grey (four in the northeast corner, four in the southeast), ports black
+on the north, south and west edges, and the ctrl_clk trunk from the southwest corner in red.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The latest whole run is route-roots (runs/route-roots.rst): the netlist of the
+The design is **not signed off**. Release 1.0 is the release run of runs/release.rst: `make signoff` and then
+`make views` and `make check-views`, every stage from the flow of commit c192789 (a clone of 4df3b70, fast-forwarded
+to c192789 during global routing, before the one hook in which the two differ, so it is not a run started from a
+clean checkout of c192789), netlist of the frozen RTL 659c70f. `make signoff` took 3 h 22 min (42.3 GB peak) and
+ended:
+
+    SIGNOFF OPEN papayo_bwr (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+1.0 contains the RTL of 659c70f, the flow and constraints of c192789, and the views that `make views` writes from
+the run's final database (GDS, LEF abstract, netlists, SPEF and late and early Liberty models for SS, TT and FF,
+SDC of both modes); `make check-views` passed all 10 items on them (every port within 1.3 ps). What stays open,
+each with its three attempts in signoff/pending: setup at SS by 25.6 ps on the pick loop (the ECO was still
+gaining), signal slew at 359 pins (repair does not see the nets while scan_en is held by case analysis; both fixes
+tried cost setup on the global routes and were reverted), clock slew at TT 74.8 ps at 58 pins, macro clock insertion
+352.0 ps and register skew 80.4 ps (flop insertion 349.6 ps and flop skew 78.0 ps pass), and 660 clock segments off
+M6 and M7. The lock check did not compare (the clone had no locked limits beside it; CI compares them). Closed:
+hold, DRC, LVS, routing, static drop, reserved tracks, padding, scan shift, the reset check, throughput, latency.
+
+| Target (the specification's) | Limit | Release run | Run, commit |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -25.6 ps by sign-off (45 of 29,089 endpoints, TNS -0.29 ns); -33.0 ps on the global routes | release, c192789 |
+| Hold, 10 ps uncertainty | WNS >= 0 | +3.3 ps at FF, +10.6 ps at TT, +20.7 ps at SS (func and shift) | release, c192789 |
+| Signal slew | 0.32 ns | 359 pins over at SS (233 TT, 265 FF), worst 0.419 ns | release, c192789 |
+| Clock slew at TT | 60 ps | 74.8 ps, 58 of 13,974 clock pins over | release, c192789 |
+| Port budgets | constrained | sdc, constrained and exceptions pass; port registers within the limit of the mean arrival | release, c192789 |
+| ctrl_clk insertion / skew at SS | 350 ps / 80 ps | flops 349.6 ps, skew 78.0 ps (pass); macros 352.0 ps, register skew 80.4 ps (fail) (scripts/clock_report.tcl) | release, c192789 |
+| SLVT share | at most 35% | 17.8% | release, c192789 |
+| Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD at u_desc_rd0, 1.36% VSS at u_desc_wr0 (estimate near the macros) | release, c192789 |
+| Power (TT, workload window) | reported | 75.9 mW (macros 47.5 mW, estimate) | release, c192789 |
+| Outline | at most 32,027 um2 | 226.368 x 141.480 um = 32,027 um2 | release, c192789 |
+| Starting utilization | 52% | 51.6% at the start of placement (route-s3); placement stages unchanged since | route-s3, 18a8900 |
+| Accept and issue throughput | 51.2 GB/s | 51.2 and 51.2 GB/s | release, 659c70f |
+| Latency from an empty window | 7 cycles | 7 cycles | release, 659c70f |
+| Size | about 50,000 cells | 99,803 synthesized (the plan corrects its size to about 100,000 at 96 entries) | release, 659c70f |
+| Routing | no overflow, no violation | 0 overflow; 0 router markers after 17 passes; sign-off routing passes | release, c192789 |
+| DRC and LVS | no error beyond a stock block's | pass | release, c192789 |
+| Rule report: clock trunk, padding, reserved tracks | 0, 0, 0 | 660, 0, 0 | release, c192789 |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; reset check passes on the RTL and 6_final.v | release, c192789 |
+| Testbench, coverage, mutants | pass; 90%; 85% and 70% | bench 16 of 16, gate-level 24 of 24; coverage and mutants pass | release, 659c70f |
+| Views | usable | check-views 10 of 10 | release, c192789 |
+
+Figures near the macros rest on the fakeregfiles' typical-only Liberty and are estimates.
+
+## Earlier runs
+
+Before the release run, the latest whole run was route-roots (runs/route-roots.rst): the netlist of the
 frozen RTL (659c70f), the flow of 932bde5 up to global routing (clock tree built from its two root nets, wire
 estimates fitted to the extraction), the detailed route and ECO of ab0326c, and the final stage of b04722e. Its
 detailed route was clean after 20 passes in 1 h 33 min at 12 threads (41.5 GB peak); `make gds` from the global
@@ -49,9 +93,9 @@ route-ao221 and route-s3-full before it -98.5 ps (flow's extraction, after swaps
 threshold-voltage swaps are replayed on the routed database in a session of their own, since swaps made with the
 global routes loaded dropped wires (runs/eco-ao221.rst).
 
-signoff/pending lists every miss with its figure.
+The route-roots figures, kept for comparison:
 
-| Target (the specification's) | Limit | Measured | Run, commit |
+| Target (the specification's) | Limit | route-roots | Run, commit |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -42.0 ps by sign-off (86 endpoints, TNS -1.04 ns) after the ECO's threshold-voltage swaps, -90.1 ps extracted before them, -30.9 ps on the global routes | route-roots, 932bde5/ab0326c/b04722e |
 | Hold at FF, 10 ps uncertainty | WNS >= 0 | +3.1 ps at FF, +6.7 ps at TT and SS by sign-off (func and shift) | route-roots, 932bde5/ab0326c/b04722e |
@@ -142,6 +186,16 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
+- The release run is not a run from a clean checkout of its commit: its clone of 4df3b70 was fast-forwarded to
+  c192789 during global routing, before the hook in which the two differ (runs/release.rst). Its lock check did not
+  compare the locked limits.
+- Why scan_en leaves of at most 32 loads (90e9413) took global-route setup from -33.0 to -160.2 ps was not traced;
+  the change was reverted. The slew step of 4df3b70 detoured nets in its incremental global routes (-126.4 ps) and
+  was reverted; with scan_en held again it left 141 pins over the limit, which were not read.
+- The ECO's fourth setup round still gained 13.8 ps; more rounds have not been tried.
+- The routed layout picture of the release run came out at 337 KB and is not committed; the README shows its
+  placement picture by unit.
+- doc/integration.rst was brought to the release run's figures only in part in this session (see its opening).
 - A whole flow does not yet fit a session with room to spare: on route-roots `make gds` from the global routes
   took 2 h 14 min (detailed route 1 h 33 min, 41.5 GB; ECO 31 min, its router 43.7 GB of the machine's 48), on
   top of about 52 minutes to the global routes and 32 minutes of sign-off.
