@@ -274,9 +274,11 @@ module bwr_model #(
 
     wire ctrl_ready = init_done;
 
-    // The register only rises at the first edge out of reset, so the slave is ready from the second
-    // fabric cycle. The gate pulls it low in the first cycle of a fabric reset.
-    assign ahb_hreadyout = hreadyout_q && fab_reset_n;
+    // HREADYOUT is high and HRESP OKAY in every cycle of a fabric reset, from the cycle that ends with
+    // the reset edge.
+    logic hresp_q;
+    assign ahb_hreadyout = hreadyout_q || !fab_reset_n;
+    assign ahb_hresp = hresp_q && fab_reset_n;
     assign mesh_req_ready = ready_q && ctrl_reset_n;
 
     // a is later than b, modulo 2^26
@@ -427,6 +429,7 @@ module bwr_model #(
         int          alloc_index;
         int          free_read;
         int          free_write;
+        logic        pressure;
         int          valid_read;
         int          valid_write;
         logic        read_found;
@@ -481,7 +484,7 @@ module bwr_model #(
                 status_start[i] <= 4'd0;
                 left_cur[i] <= 7'd127;
                 left_start[i] <= 7'd127;
-                entry_cap[i] <= 8'd32;
+                entry_cap[i] <= 8'(WRITE_ENTRIES / 2);
             end
             for (i = 0; i < ENTRIES; i++) begin
                 slot_free[i] <= 1'b1;
@@ -521,9 +524,8 @@ module bwr_model #(
             access_step <= STEP_IDLE;
             access_refused <= 1'b0;
             sw_suppress <= 1'b0;
-            xfer_ack <= 1'b0;
-            xfer_rdata <= 32'd0;
-            xfer_error <= 1'b0;
+            // an acknowledge already given, and its response, stay until the request falls
+            xfer_ack <= xfer_ack && req_sync_2;
         end else begin
             // period boundary
             period_mask = (17'd1 << period_log2) - 17'd1;
@@ -546,6 +548,8 @@ module bwr_model #(
                     valid_write += int'(entry_valid[i]);
                 end
             end
+            // fewer than a quarter of a direction's slots free: demoted partitions are throttled
+            pressure = free_read < READ_ENTRIES / 4 || free_write < WRITE_ENTRIES / 4;
 
             // register access decode
             kind = decode(fab_addr);
@@ -602,20 +606,20 @@ module bwr_model #(
             end
 
             // rank compare
-            behind_tie = read_found && write_found && !drain_mode && read_level == write_level
+            behind_tie = read_found && write_found && read_level == write_level
                       && read_behind && write_behind;
             if (!write_found)
                 take_write = 1'b0;
             else if (!read_found)
                 take_write = 1'b1;
-            else if (drain_mode)
-                take_write = write_level >= read_level;
             else if (write_level != read_level)
                 take_write = write_level > read_level;
             else if (behind_tie)
                 take_write = tie_turn;
-            else
+            else if (read_behind != write_behind)
                 take_write = write_behind;
+            else
+                take_write = drain_mode;
             pick_now = read_found || write_found;
             winner = take_write ? write_winner : read_winner;
 
@@ -741,7 +745,7 @@ module bwr_model #(
                         + 9'(s2_valid && s2_partid == 6'(i))
                         + 9'(mesh_req_valid && mesh_req_ready && mesh_req_partid == 6'(i))
                         + 9'(acct_valid && !acct_cancel && acct_partid == 6'(i));
-                mesh_req_throttle[i] <= status_cur[i][2] || live[i] >= entry_cap[i] || pending >= {2'b00, left_cur[i]};
+                mesh_req_throttle[i] <= status_cur[i][2] || (pressure && status_cur[i][1]) || live[i] >= entry_cap[i] || pending >= {2'b00, left_cur[i]};
             end
 
             // window entries
@@ -905,6 +909,9 @@ module bwr_model #(
             // register access
             if (!req_sync_2)
                 access_armed <= 1'b1;
+            // an acknowledge kept through a controller reset falls with the request
+            if (access_step == STEP_IDLE && !req_sync_2)
+                xfer_ack <= 1'b0;
             // An access refused at decode has no side effect, so it neither holds ready nor suppresses a pick
             sw_suppress <= access_start && !start_error
                         && (kind == REG_MIN || kind == REG_MAX || kind == REG_MBWU_RD || kind == REG_MBWU_WR
@@ -959,7 +966,7 @@ module bwr_model #(
                                 drain_high <= access_wdata[6:0];
                                 drain_low <= access_wdata[14:8];
                             end
-                            REG_CAP: entry_cap[access_part] <= access_wdata[7:0];
+                            REG_CAP: entry_cap[access_part] <= (access_wdata[7:0] > 8'(WRITE_ENTRIES / 2)) ? 8'(WRITE_ENTRIES / 2) : access_wdata[7:0];
                             default: ;
                         endcase
                     end
@@ -1045,8 +1052,8 @@ module bwr_model #(
             if (handshake_over)
                 xfer_req <= 1'b0;
             ahb_hrdata <= 32'd0;
-            hreadyout_q <= 1'b0;
-            ahb_hresp <= 1'b0;
+            hreadyout_q <= 1'b1;
+            hresp_q <= 1'b0;
         end else begin
             take = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout;
             refuse = !ready_sync_2 || ahb_hsize != 3'b010 || ahb_haddr[1:0] != 2'b00 || decode(ahb_haddr) == REG_NONE;
@@ -1058,18 +1065,18 @@ module bwr_model #(
                         phase_write <= ahb_hwrite;
                         fab_wait_count <= 1;
                         hreadyout_q <= 1'b0;
-                        ahb_hresp <= refuse;
+                        hresp_q <= refuse;
                         fab_state <= refuse ? FAB_ERROR1 : FAB_DATA;
                     end else begin
                         hreadyout_q <= 1'b1;
-                        ahb_hresp <= 1'b0;
+                        hresp_q <= 1'b0;
                         fab_state <= FAB_IDLE;
                     end
                 end
 
                 FAB_DATA: begin
                     if (!ready_sync_2) begin
-                        ahb_hresp <= 1'b1;
+                        hresp_q <= 1'b1;
                         fab_state <= FAB_ERROR1;
                     end else if (fab_wait_count < FAB_DATA_WAITS) begin
                         fab_wait_count <= fab_wait_count + 1;
@@ -1086,7 +1093,7 @@ module bwr_model #(
 
                 FAB_HOLD: begin
                     if (!ready_sync_2) begin
-                        ahb_hresp <= 1'b1;
+                        hresp_q <= 1'b1;
                         fab_state <= FAB_ERROR1;
                     end else if (!ack_sync_2 && !xfer_req) begin
                         xfer_req <= 1'b1;
@@ -1103,7 +1110,7 @@ module bwr_model #(
                         if (!xfer_error)
                             ahb_hrdata <= xfer_rdata;
                         if (xfer_error) begin
-                            ahb_hresp <= 1'b1;
+                            hresp_q <= 1'b1;
                             fab_state <= FAB_ERROR1;
                         end else begin
                             hreadyout_q <= 1'b1;
@@ -1111,14 +1118,14 @@ module bwr_model #(
                         end
                     end else if (!ready_sync_2) begin
                         xfer_req <= 1'b0;
-                        ahb_hresp <= 1'b1;
+                        hresp_q <= 1'b1;
                         fab_state <= FAB_ERROR1;
                     end
                 end
 
                 FAB_ERROR1: begin
                     hreadyout_q <= 1'b1;
-                    ahb_hresp <= 1'b1;
+                    hresp_q <= 1'b1;
                     fab_state <= FAB_ERROR2;
                 end
 

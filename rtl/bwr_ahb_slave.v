@@ -80,7 +80,7 @@ module bwr_ahb_slave (
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            hreadyout <= 1'b0;
+            hreadyout <= 1'b1;
             hresp <= 1'b0;
             hrdata <= 32'd0;
             request <= request & !handshake_over;
@@ -148,10 +148,10 @@ module bwr_ahb_slave (
         end
     end
 
-    // Gated by the synchronized reset so that no transfer is taken in the
-    // first cycle of a reset, before the register itself has cleared.
-    assign ahb_hreadyout = hreadyout & rst_n;
-    assign ahb_hresp = hresp;
+    // HREADYOUT is high and HRESP is OKAY from the first cycle of a reset, before the registers
+    // themselves are cleared, as AHB-Lite asks of a slave in reset.
+    assign ahb_hreadyout = hreadyout | !rst_n;
+    assign ahb_hresp = hresp & rst_n;
     assign ahb_hrdata = hrdata;
 
     assign xfer_req = request;

@@ -407,7 +407,11 @@ module bwr_ingress #(
     end
 
     // live request counts and throttle
+    // Under pressure, with fewer than a quarter of either direction's slots free, demoted partitions
+    // are throttled too: their requests issue only when nothing else is eligible, so without this
+    // several of them could fill a direction and hold ready low for every partition.
     wire [PARTITIONS-1:0] throttle_next;
+    wire                  pressure = (free_rd_count < READ_ENTRIES / 4) || (free_wr_count < WRITE_ENTRIES / 4);
 
     generate
         for (partition = 0; partition < PARTITIONS; partition = partition + 1) begin : g_live
@@ -439,6 +443,7 @@ module bwr_ingress #(
             wire       full_with_accept = room[8] || (room[7:0] <= {5'd0, staged_one_more});
 
             assign throttle_next[partition] = acct_cur_flat[4 * partition + 2]
+                                              || (pressure && acct_cur_flat[4 * partition + 1])
                                               || (count >= entry_cap_flat[8 * partition +: 8])
                                               || pending_full
                                               || (accepted && full_with_accept);

@@ -195,7 +195,9 @@ module bwr_reg_ctrl #(
             phase_two <= 1'b0;
             phase_three <= 1'b0;
             walking <= 1'b0;
-            ack <= 1'b0;
+            // An acknowledge already given stays up until the fabric side drops its request, so a
+            // controller reset never changes the answer that the fabric side may be taking.
+            ack <= ack & request;
         end else begin
             phase_one <= start;
             phase_two <= phase_one;
@@ -321,6 +323,12 @@ module bwr_reg_ctrl #(
     assign drain_high = high_mark;
     assign drain_low = low_mark;
 
+    // A partition's live count stops at its cap plus the three requests still in flight, so a cap of
+    // half the write queue leaves every other partition at least WRITE_ENTRIES / 2 - 3 write slots
+    // however long this partition's requests wait. Larger values are stored as that limit.
+    localparam [7:0] CAP_LIMIT = WRITE_ENTRIES / 2;
+    wire [7:0] cap_written = (cmd_wdata[7:0] > CAP_LIMIT) ? CAP_LIMIT : cmd_wdata[7:0];
+
     genvar p;
     generate
         for (p = 0; p < 64; p = p + 1) begin : partition
@@ -328,9 +336,9 @@ module bwr_reg_ctrl #(
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    cap <= 8'd32;
+                    cap <= CAP_LIMIT;
                 end else if (flop_write && cmd_entry_cap && (cmd_word == p)) begin
-                    cap <= cmd_wdata[7:0];
+                    cap <= cap_written;
                 end
             end
 
@@ -392,14 +400,20 @@ module bwr_reg_ctrl #(
         end
     end
 
+    // The response registers have no reset: they change only at respond, one edge before ack rises,
+    // and ack falls only after the request, so they hold still while the fabric side may sample them,
+    // through a controller reset too.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            response_data <= 32'd0;
-            response_error <= 1'b0;
-            monitor_high <= 12'd0;
-        end else if (respond) begin
+        if (respond) begin
             response_data <= (cmd_write | cmd_refused) ? 32'd0 : read_value;
             response_error <= cmd_refused | period_refused;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            monitor_high <= 12'd0;
+        end else if (respond) begin
             if (!cmd_write && !cmd_refused && (cmd_mbwu_rd || cmd_mbwu_wr || cmd_capt_rd || cmd_capt_wr)) begin
                 monitor_high <= acct_read_data[43:32];
             end

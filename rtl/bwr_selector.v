@@ -141,7 +141,7 @@ module bwr_selector #(
     // Read/write choice
     // Each side's rank is a thermometer over twelve steps, two for each level:
     // the level itself, and above it the same level holding an eligible entry
-    // that vnow has passed. Drain mode compares levels alone.
+    // that vnow has passed. The higher rank wins in drain mode too.
     reg         tie_to_write;
     wire [6:0]  rd_seen_above = {1'b0, rd_level_seen};
     wire [6:0]  wr_seen_above = {1'b0, wr_level_seen};
@@ -158,15 +158,18 @@ module bwr_selector #(
         end
     endgenerate
 
-    wire read_above = |(rd_level_seen[5:1] & ~wr_level_seen[5:1]);
     wire read_rank_above = |(rd_rank & ~wr_rank);
     wire write_rank_above = |(wr_rank & ~rd_rank);
     wire read_top_behind = |(rd_rank[11:1] & ~{1'b0, rd_rank[11:2]} & 11'b101_0101_0101);
+    wire rank_tie = ~read_rank_above & ~write_rank_above;
 
-    // Equal ranks on a behind step alternate between the directions, so that
-    // partitions stamped at vnow on one side cannot hold off the other side.
-    wire behind_tie = ~drain_mode & ~read_rank_above & ~write_rank_above & read_top_behind;
-    wire read_yields = drain_mode ? ~read_above : (write_rank_above | (behind_tie & tie_to_write));
+    // Equal ranks on a behind step alternate between the directions, in drain
+    // mode too, so that partitions stamped at vnow on one side cannot hold off
+    // the other side. Drain mode gives the write only the ties where neither
+    // side is behind, so a read that vnow has passed is never held off by it.
+    wire behind_tie = rank_tie & read_top_behind;
+    wire drain_tie = drain_mode & rank_tie & ~read_top_behind;
+    wire read_yields = write_rank_above | (behind_tie & tie_to_write) | drain_tie;
     wire choose_read = rd_level_seen[0] & ~(wr_level_seen[0] & read_yields);
 
     always @(posedge clk) begin

@@ -95,7 +95,7 @@ reason = "command held stable from before the request rises until the acknowledg
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_ctrl.response_data", "u_reg_ctrl.response_error"]
-reason = "response held stable while the acknowledge is high, and taken by the fabric side only on the synchronized acknowledge"
+reason = "response registers have no reset and load only at the respond edge, one edge before the acknowledge rises; the acknowledge falls only after the synchronized request has fallen, and a controller reset keeps it while the request is high, so the response is stable whenever the fabric side can see the acknowledge, and it is taken only on the synchronized acknowledge"
 
 # raw resets
 [[crossing]]

@@ -19,6 +19,7 @@ module papayo_bwr_tb;
   localparam logic [11:0] MBW_MIN     = 12'h200;
   localparam logic [11:0] MBW_MAX     = 12'h300;
   localparam logic [11:0] ENTRY_CAP   = 12'h400;
+  localparam int          CAP_LIMIT   = 16;         // largest ENTRY_CAP value stored, and its reset value
   localparam logic [11:0] MBWU_RD     = 12'h500;
   localparam logic [11:0] MBWU_WR     = 12'h600;
   localparam logic [11:0] CAPT_RD     = 12'h700;
@@ -411,11 +412,11 @@ module papayo_bwr_tb;
       max_value[p] = 32'h0000_FFFF;
       max_previous[p] = 32'h0000_FFFF;
       max_pending[p] = 1'b0;
-      cap_bound[p] = 32;
-      cap_target[p] = 32;
+      cap_bound[p] = CAP_LIMIT;
+      cap_target[p] = CAP_LIMIT;
       stride_shadow[p] = 16'h00FF;
       min_shadow[p] = 16'h0000;
-      cap_shadow[p] = 8'd32;
+      cap_shadow[p] = 8'(CAP_LIMIT);
       capture_low[0][p] = 0;
       capture_low[1][p] = 0;
       capture_high[0][p] = 0;
@@ -932,11 +933,21 @@ module papayo_bwr_tb;
   // The response of the cycle that ends here is judged at the edge, after the master's half-cycle updates.
   always @(posedge fab_clk) begin
     fab_cycle <= fab_cycle + 1;
-    if (!fab_rst_n && fab_cycle >= fab_assert_cycle + 3 && dut_ahb_hreadyout)
-      fail("ahb_hreadyout high while the fabric reset is asserted");
+    if (!fab_rst_n && fab_cycle >= fab_assert_cycle + 3 && (!dut_ahb_hreadyout || dut_ahb_hresp))
+      fail("ahb_hreadyout low or ahb_hresp high while the fabric reset is asserted");
     if (fab_rst_n && fab_cycle >= fab_release_cycle + 4 && !ahb_data_phase && (!dut_ahb_hreadyout || dut_ahb_hresp))
       fail("the register port is not ready and OKAY outside a transfer");
   end
+
+  // The master's own reset: asserted with fab_rst_n and released two fab_clk edges after it, as by a
+  // two-flop reset synchronizer on fab_clk like the block's. A master in reset drives IDLE.
+  logic [1:0] master_reset_sync;
+  always @(posedge fab_clk or negedge fab_rst_n)
+    if (!fab_rst_n)
+      master_reset_sync <= 2'b00;
+    else
+      master_reset_sync <= {master_reset_sync[0], 1'b1};
+  wire master_rst_n = master_reset_sync[1];
 
   // AHB-Lite master
   // other_waits stretches the address phase with another slave's wait states (HREADY low).
@@ -950,6 +961,12 @@ module papayo_bwr_tb;
     aborted = 1'b0;
 
     @(negedge fab_clk);
+    while (fab_rst_n && !fab_reset_hold && !master_rst_n)
+      @(negedge fab_clk);
+    if (fab_reset_hold || !master_rst_n) begin
+      aborted = 1'b1;
+      return;
+    end
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -960,7 +977,7 @@ module papayo_bwr_tb;
     waits = 0;
     while (!(dut_ahb_hreadyout && other_slave_ready)) begin
       @(negedge fab_clk);
-      if (fab_reset_hold || !fab_rst_n) begin
+      if (fab_reset_hold || !master_rst_n) begin
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
         other_slave_ready = 1'b1;
@@ -984,7 +1001,7 @@ module papayo_bwr_tb;
     error_started = 1'b0;
     waits = 0;
     forever begin
-      if (fab_reset_hold || !fab_rst_n) begin
+      if (fab_reset_hold || !master_rst_n) begin
         aborted = 1'b1;
         ahb_data_phase = 1'b0;
         return;
@@ -1088,12 +1105,15 @@ module papayo_bwr_tb;
   endtask
 
   // A raised cap may act before the write completes, a lowered one only binds once the partition is down.
+  // ENTRY_CAP stores values above CAP_LIMIT (half the write queue) as CAP_LIMIT.
   task automatic write_cap(input int p, input logic [31:0] value);
-    cap_bound[p] = max_of(cap_bound[p], int'(value[7:0]));
-    cap_target[p] = max_of(cap_target[p], int'(value[7:0]));
+    int stored;
+    stored = (int'(value[7:0]) > CAP_LIMIT) ? CAP_LIMIT : int'(value[7:0]);
+    cap_bound[p] = max_of(cap_bound[p], stored);
+    cap_target[p] = max_of(cap_target[p], stored);
     reg_write(ENTRY_CAP + 12'(4 * p), value);
-    cap_shadow[p] = value[7:0];
-    cap_target[p] = int'(value[7:0]);
+    cap_shadow[p] = 8'(stored);
+    cap_target[p] = stored;
   endtask
 
   task automatic write_drain(input logic [31:0] value);
@@ -1654,7 +1674,7 @@ module papayo_bwr_tb;
       reg_expect(MBW_PROP + 12'(4 * q), 32'h0000_00FF);
       reg_expect(MBW_MIN + 12'(4 * q), 32'h0);
       reg_expect(MBW_MAX + 12'(4 * q), 32'h0000_FFFF);
-      reg_expect(ENTRY_CAP + 12'(4 * q), 32'd32);
+      reg_expect(ENTRY_CAP + 12'(4 * q), 32'(CAP_LIMIT));
     end
     for (int q = 0; q < 64; q += 9)
       for (int base = 'h500; base <= 'h800; base += 'h100)
@@ -1701,7 +1721,7 @@ module papayo_bwr_tb;
     reg_expect(CAPTURE, 32'h0);
 
     // illegal accesses leave everything as it was
-    write_cap(9, 32'd17);
+    write_cap(9, 32'd12);
     sizes = '{3'd0, 3'd1, 3'd3, 3'd4};
     foreach (sizes[i]) begin
       expect_error_access(1'b1, ENTRY_CAP + 12'h24, sizes[i]);
@@ -1724,7 +1744,7 @@ module papayo_bwr_tb;
       write_k(32'(partitions[i]), 1'b1);
     for (int a = 0; a <= 'h18; a += 4)
       reg_expect(12'(a), shadow(12'(a)));
-    reg_expect(ENTRY_CAP + 12'h24, 32'd17);
+    reg_expect(ENTRY_CAP + 12'h24, 32'd12);
     write_cap(9, 32'd32);
 
     // register traffic against sustained issue
@@ -1927,29 +1947,33 @@ module papayo_bwr_tb;
     wait_accepted(tag, at, 100);
     quiesce(200);
 
-    // partition 9 sends 60 reads and 24 writes, then is paused
-    write_cap(9, 32'd100);
+    // partitions 9 to 12 send 16 requests each (46 reads and 18 writes in all, up to their entry caps),
+    // then are paused
     credit_hold = 1'b1;
-    for (int i = 0; i < 84; i++)
-      schedule_request(cycle + 2 + i, 9, i % 32, row_of(5'(i % 32), i % 3), i % 7 == 2 || i % 7 == 5);
-    for (int i = 0; i < 84; i++)
+    for (int i = 0; i < 64; i++)
+      schedule_request(cycle + 2 + i, 9 + i % 4, i % 32, row_of(5'(i % 32), i % 3), i % 7 == 2 || i % 7 == 5);
+    for (int i = 0; i < 64; i++)
       wait_accepted(tag, at, 400);
-    write_max(9, 32'h8000_0000);
-    if (outstanding_part[9] < 70)
-      fail($sformatf("partition 9 holds only %0d requests", outstanding_part[9]));
+    for (int q = 9; q <= 12; q++)
+      write_max(q, 32'h8000_0000);
+    if (outstanding_part[9] + outstanding_part[10] + outstanding_part[11] + outstanding_part[12] < 56)
+      fail($sformatf("partitions 9 to 12 hold only %0d requests",
+                     outstanding_part[9] + outstanding_part[10] + outstanding_part[11] + outstanding_part[12]));
     credit_hold = 1'b0;
     release_credits(credits_held);
 
-    // vnow moves on while partition 9 waits
+    // vnow moves on while partitions 9 to 12 wait
     traffic(64'h6, 100, 40);
     while (issued_count[0][1] + issued_count[1][1] < 700)
       @(posedge ctrl_clk);
-    write_max(9, 32'h0000_FFFF);
+    for (int q = 9; q <= 12; q++)
+      write_max(q, 32'h0000_FFFF);
     at = cycle;
-    while (outstanding_part[9] != 0) begin
+    while (outstanding_part[9] + outstanding_part[10] + outstanding_part[11] + outstanding_part[12] != 0) begin
       @(posedge ctrl_clk);
       if (cycle - at > 1000)
-        fail($sformatf("partition 9 still holds %0d requests after its restore", outstanding_part[9]));
+        fail($sformatf("partitions 9 to 12 still hold %0d requests after their restore",
+                       outstanding_part[9] + outstanding_part[10] + outstanding_part[11] + outstanding_part[12]));
     end
 
     // idle partitions are stamped from vnow
@@ -2118,22 +2142,22 @@ module papayo_bwr_tb;
     write_max(1, 32'h0000_FFFF);
     ctrl_cycles(300);
 
-    // Every partition, paired with the one 32 above it, fills the window with the credits held until its
-    // cap (33 to 44) or the free slots stop it, then drains in an order set by random row hits.
+    // Every partition, in a group of four 16 apart, fills the window with the credits held until its
+    // cap (written as 17 to 28, stored as CAP_LIMIT) or the free slots stop it, then drains in an order
+    // set by random row hits.
     quiesce(4000);
     mesh_rows = 2;
     bcast_random = 1'b1;
-    for (int i = 0; i < 32; i++) begin
-      low = (i * 13) % 32;
-      high = low + 32;
-      write_cap(low, 32'(33 + below(TEST_STREAM, 12)));
-      write_cap(high, 32'(33 + below(TEST_STREAM, 12)));
+    for (int i = 0; i < 16; i++) begin
+      low = (i * 13) % 16;
+      for (int g = 0; g < 4; g++)
+        write_cap(low + 16 * g, 32'(17 + below(TEST_STREAM, 12)));
       credit_hold = 1'b1;
-      traffic((64'h1 << low) | (64'h1 << high), 100, 30);
+      traffic((64'h1 << low) | (64'h1 << (low + 16)) | (64'h1 << (low + 32)) | (64'h1 << (low + 48)), 100, 30);
       wait_accepts_stop();
-      if (outstanding_part[low] < 32 || outstanding_part[high] < 32)
-        fail($sformatf("partitions %0d and %0d hold only %0d and %0d requests", low, high,
-                       outstanding_part[low], outstanding_part[high]));
+      for (int g = 0; g < 4; g++)
+        if (outstanding_part[low + 16 * g] < CAP_LIMIT)
+          fail($sformatf("partition %0d holds only %0d requests", low + 16 * g, outstanding_part[low + 16 * g]));
       quiesce(1000);
     end
 
@@ -2236,7 +2260,7 @@ module papayo_bwr_tb;
     reg_expect(MBW_MAX + 12'h18, 32'h8000_1234);
     reg_expect(MBW_PROP + 12'hC, 32'h0000_00FF);
     reg_expect(MBW_MAX + 12'h8, 32'h0000_FFFF);
-    reg_expect(ENTRY_CAP + 12'h10, 32'd32);
+    reg_expect(ENTRY_CAP + 12'h10, 32'(CAP_LIMIT));
     reg_expect(ACCT_CTL, 32'd16);
     reg_expect(DRAIN_CTL, 32'h0000_0818);
     check_capture(1, 1'b0);
@@ -2828,8 +2852,8 @@ module papayo_bwr_tb;
     issue_log_on = 1'b0;
     directed(status[16] && int'(issue_log[0].request.tag) == first_tag,
              $sformatf("vt_order: the first read issues alone and the write sets drain mode (STATUS %h)", status));
-    directed(int'(issue_log[1].request.tag) == write_tag,
-             "vt_order: in drain mode a write issues before a behind read of its level");
+    directed(int'(issue_log[1].request.tag) == second_tag,
+             "vt_order: in drain mode a behind read issues before a write of its level that is not behind");
     quiesce(400);
 
     // drain mode against a row-hit read a level above the write
@@ -3304,26 +3328,27 @@ module papayo_bwr_tb;
           side_behind[round_write[e]] = 1'b1;
 
       // rank compare
-      tie = best[0] >= 0 && best[1] >= 0 && !drain && best_level[0] == best_level[1]
+      // Drain mode decides only equal levels with neither side behind; both behind take turns in it too.
+      tie = best[0] >= 0 && best[1] >= 0 && best_level[0] == best_level[1]
          && side_behind[0] && side_behind[1];
       if (best[1] < 0)
         take_write = 1'b0;
       else if (best[0] < 0)
         take_write = 1'b1;
-      else if (drain)
-        take_write = best_level[1] >= best_level[0];
       else if (best_level[1] != best_level[0])
         take_write = best_level[1] > best_level[0];
       else if (tie)
         take_write = behind_turn;
-      else
+      else if (side_behind[1] != side_behind[0])
         take_write = side_behind[1];
+      else
+        take_write = drain;
       expected = best[take_write];
 
       rank_picks++;
       rank_ties += tie;
-      rank_behind_writes += take_write && best[0] >= 0 && !drain && best_level[1] == best_level[0] && !tie;
-      rank_drain_writes += take_write && best[0] >= 0 && drain;
+      rank_behind_writes += take_write && best[0] >= 0 && best_level[1] == best_level[0] && side_behind[1] && !side_behind[0];
+      rank_drain_writes += take_write && best[0] >= 0 && best_level[1] == best_level[0] && !side_behind[1] && !side_behind[0];
       if (tie)
         behind_turn = !behind_turn;
       if (expected != k && report == "") begin
@@ -3482,14 +3507,19 @@ module papayo_bwr_tb;
                drain_value, rank_picks, rank_ties, rank_behind_writes, rank_drain_writes);
     end
 
-    // Drain mode from 24 writes of one level. Writes pass the 32 reads, which all rank ahead of them, until
-    // eight writes are left.
+    // Drain mode from 24 writes of one level. The first write passes the 32 reads, which are ahead of
+    // it in finish time but not behind; once vnow has passed them, the reads go first.
     write_drain(32'h0000_0818);
     order_round(MIXED_SET, 64, -1, HIT_ALL, in_order);
-    ok = 1'b1;
-    for (int r = 0; r < 20; r++)
-      ok &= issue_log[r].request.write && int'(issue_log[r].request.partid) == 32 + r;
-    directed(ok, $sformatf("pair_order: in drain mode the first 20 issues are writes in finish-time order, ahead of every read (order %s)",
+    ok = issue_log[0].request.write && int'(issue_log[0].request.partid) == 32;
+    begin
+      int reads_early;
+      reads_early = 0;
+      for (int r = 0; r < 40; r++)
+        reads_early += !issue_log[r].request.write;
+      ok &= reads_early == 32;
+    end
+    directed(ok, $sformatf("pair_order: in drain mode the first write passes reads that are not behind, and the 32 reads, once behind, leave within the first 40 issues (order %s)",
                            direction_pattern()));
     wrong = check_rank_order(24, 8, report);
     directed(wrong == 0, $sformatf("pair_order: the drain round follows the rank rule (%0d picks differ) %s", wrong, report));
