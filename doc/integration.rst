@@ -434,8 +434,10 @@ until at least the fourth ``fab_clk`` edge after ``ctrl_rst_n`` falls.
        ``ctrl_ready`` two to three ``fab_clk`` edges later, and until then it answers every AHB-Lite transfer with
        ERROR. Software that starts right after reset can read MBW_IDR until it gets OKAY.
    * - Fabric
-     - ``ahb_hreadyout`` rises at the first ``fab_clk`` edge out of reset, and the first transfer can be taken at
-       the next edge.
+     - ``ahb_hreadyout`` is high with ``ahb_hresp`` low from the cycle that ends with the reset edge, through the
+       reset and in the first cycle out of it, and the first transfer can be taken at the edge that ends that
+       cycle. The master must start none before then, as a master reset through its own two-flop synchronizer on
+       ``fab_clk`` from the same input does not.
 
 A reset of one domain alone has these effects outside the block:
 
@@ -450,11 +452,13 @@ A reset of one domain alone has these effects outside the block:
        ignored. Every request in the block and every pick not yet presented is discarded, so requests accepted
        before the reset are never issued and whatever holds their tags must not wait for them. The credits restart
        at 8, so the sequencer must be reset with the controller. Strides, limits, caps, k, the drain marks and the
-       monitors return to their reset values and must be programmed again. AHB-Lite transfers end with ERROR, and
-       a write that was waiting for its acknowledge is lost in the reset.
+       monitors return to their reset values and must be programmed again. AHB-Lite transfers end with ERROR. A
+       transfer that was waiting for its acknowledge ends with ERROR, or with the controller's own response when
+       the acknowledge had been raised before the reset, and a write without an acknowledge is lost.
    * - ``fab_rst_n`` alone
-     - Mesh and sequencer traffic go on untouched, and the registers keep their values. A transfer in flight gets
-       no response on the bus. If its request had reached the crossing before the reset took effect, the
+     - Mesh and sequencer traffic go on untouched, and the registers keep their values. ``ahb_hreadyout`` is high
+       and ``ahb_hresp`` low while the fabric logic is in reset, so a bus whose multiplexor still selects the block
+       is not stalled. A transfer in flight is abandoned, its master being in reset. If its request had reached the crossing before the reset took effect, the
        controller carries it out exactly once, with the write data sampled when the request was raised, and
        otherwise it has no effect. The master must therefore keep driving the data phase of a write up to the
        second ``fab_clk`` edge after ``fab_rst_n`` falls, as a master reset through its own two-flop synchronizer
@@ -485,7 +489,9 @@ The block's behaviour rests on a few contracts with the logic around it.
      - The block accepts every request presented while ``mesh_req_ready`` is high. A mesh that ignores the bit
        can fill a queue with gated requests, which holds ready low for every partition until the period
        boundary, up to 65,536 cycles. When the bit rises on the entry cap, the block may already hold
-       ``ENTRY_CAP`` + 3 requests of *p*.
+       ``ENTRY_CAP`` + 3 requests of *p*. With ``ENTRY_CAP`` at most 16, one partition whose requests wait leaves
+       the others at least 13 write slots, but writes of several partitions paused at once can still fill the
+       write queue (doc/interface.rst, Throttle).
    * - Sequencer
      - Take every issue, since there is no ready. Return each credit within three cycles of seeing its issue to
        sustain one issue per cycle, and never return more credits than issues.

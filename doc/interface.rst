@@ -279,13 +279,14 @@ no request of *p* while the bit is high, and to resume when it falls. The bit is
 conditions held during cycle *c*:
 
 * *p*'s current status is gated
+* *p*'s current status is demoted, and fewer than 16 read slots or fewer than 8 write slots are free in cycle *c*
 * *p*'s live count is at least its ``ENTRY_CAP``
 * *p*'s pending count is at least its issues left
 
 A request counts as live from the edge that loads S3 (edge *x* + 2 for a request accepted in cycle *x*) until the edge
 after its pick. The pending count adds to the live count every request of *p* that has been accepted but is not yet
 live (in S1, in S2, or presented in cycle *c* with ready high), and the pick of cycle *c* - 2 when it is *p*'s and
-the period boundary has not dropped it. That pick has left the live count at edge *c* - 1 but reaches the issues left
+the period boundary has not dropped it (at the boundary edge itself it still counts). That pick has left the live count at edge *c* - 1 but reaches the issues left
 only at edge *c*. The issues left are the maximum budget minus the count of the current period,
 floored at 0 and saturated at 127, when HARDLIM is set, and 127 when it is clear. They change at the same edges as
 the current status (see "Accounting and limits" in doc/plan.rst).
@@ -296,6 +297,15 @@ For example, with a budget of 2 and nothing of *p* in the block, the bit is low;
 pending count 1 and the bit stays low, and the second makes it 2 and the bit is high from the next cycle. Requests
 that were accepted before software lowered a maximum, or that the mesh presents while the bit is high, can still
 wait gated until the period boundary.
+
+The entry cap keeps a partition whose requests cannot issue from filling a direction. ``ENTRY_CAP`` is at most 16,
+half the write queue, so such a partition (paused, its maximum lowered below its count, or demoted under load) holds
+at most 19 slots of a direction, and the other partitions keep at least 13 write slots and 45 read slots. Demoted
+partitions also get the bit while a direction is short of free slots, so several partitions over their soft maximum
+cannot fill it either. Gated requests of two or more partitions that were accepted before their gating can still
+fill the write queue when their caps plus 3 add up to more than 30, and ready then stays low for every partition
+until they can issue. Software that pauses several partitions at once with writes queued must keep their caps
+below that sum.
 
 The entry-cap condition is one cycle behind the live count. When the live count first reaches the cap in cycle *c*,
 S1 and S2 may still hold two uncounted requests of *p*, and a third may be accepted at edge *c* itself. So in cycle
@@ -370,8 +380,8 @@ A transfer ends in one of two ways:
   a read, the data on ``ahb_hrdata``.
 * ERROR, with one cycle of ``ahb_hresp`` high and ``ahb_hreadyout`` low, then one with both high.
 
-``ahb_hrdata`` is a register loaded only when a crossed read ends with OKAY. It keeps its value through writes,
-ERROR responses and idle cycles, and it is 0 after the fabric reset.
+``ahb_hrdata`` is a register loaded when a crossed transfer ends with OKAY, with the read data for a read and 0 for
+a write. It keeps its value through ERROR responses and idle cycles, and it is 0 after the fabric reset.
 
 The fabric side answers these at once with ERROR, without a crossing: a size other than a word, an address with
 ``ahb_haddr[1:0]`` not 0, an address outside the register map, and any transfer while the synchronized
@@ -452,7 +462,7 @@ Fields marked MPAM follow "ARM MPAM memory bandwidth partitioning and monitoring
    * - 0x400 + 4p
      - ENTRY_CAP[p]
      - RW
-     - CAP [7:0], reset 32
+     - CAP [7:0], reset 16. A value above 16 is stored as 16.
      -
    * - 0x500 + 4p
      - MBWU_RD[p]
@@ -536,7 +546,8 @@ The side effects follow from this timeline:
   acknowledge then comes at *a* + 4 as for any other access. Otherwise, at edge *a* + 2, k is set, every count is
   cleared and the period counter restarts, so cycle *a* + 3 is the first cycle of a period. A walk then reads the
   limits of partition *j* at edge *a* + 3 + *j* and rewrites its start and current status and issues left at edge
-  *a* + 4 + *j*, the last at edge *a* + 67. ``mesh_req_ready`` is loaded with 0 at every edge from *a* to *a* + 68, so it is low in
+  *a* + 4 + *j*, the last at edge *a* + 67. Throttle bit *j* is free from cycle *a* + 3 until the walk has rewritten
+partition *j* (cycle *a* + 5 + *j*). ``mesh_req_ready`` is loaded with 0 at every edge from *a* to *a* + 68, so it is low in
   cycles *a* + 1 to *a* + 69 and can be high again from *a* + 70. The response is registered at edge *a* + 68 and
   the acknowledge is high from cycle *a* + 69.
 
@@ -555,7 +566,7 @@ Controller reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
 While the controller is in reset, ``mesh_req_ready``, ``seq_issue_valid`` and ``mesh_req_throttle`` are 0, and
-broadcasts and credits are ignored.
+broadcasts and credits are ignored. ``mesh_req_ready`` is already 0 in the cycle that ends with the reset edge.
 
 * Traffic in flight is discarded: every request in ingress and in the window, and every pick not yet presented on
   the issue port. The sequencer must be reset with the controller, since the credits restart at 8.
@@ -563,7 +574,9 @@ broadcasts and credits are ignored.
   capture read then returns the live monitor, 0), ``vnow`` is 0 and every bank is closed.
 * ``ctrl_ready`` is low, so the fabric side answers every transfer with ERROR and raises no request. A transfer
   already waiting for its acknowledge ends with ERROR when the synchronized ``ctrl_ready`` falls, unless the
-  acknowledge arrived first. Either way a write that it carried is lost in the reset.
+  acknowledge arrived first. An acknowledge already raised, and the response registered with it, stay unchanged
+  through the reset until the request falls, so such a transfer ends with the controller's own response. A write
+  whose acknowledge had not been raised is lost in the reset.
 
 Let cycle 0 be the first cycle in which the synchronized reset is high. In cycles 0 to 63 the controller writes word
 *i* of ``u_part_state`` (STRIDEM1 0x00FF, last finish 0), ``u_part_limits`` (MIN 0, MAX 0xFFFF, HARDLIM 0),
@@ -576,15 +589,19 @@ before the reset is never taken.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-While the fabric logic is in reset ``ahb_hreadyout`` is low, so no transfer is taken. Mesh and sequencer traffic
-continue untouched, and the registers, which are held in the controller, are not changed by a fabric reset.
+In the two cycles after ``fab_rst_n`` falls the slave works as before. From the cycle that ends with the reset
+edge until the fabric logic leaves reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low, as AHB-Lite asks of a
+slave in reset, and no transfer is taken. Mesh and sequencer traffic continue untouched, and the registers, which
+are held in the controller, are not changed by a fabric reset.
 
-``ahb_hreadyout`` is a register loaded with 1 at the first ``fab_clk`` edge at which the synchronized reset is
-inactive. So if cycle 0 is the first fabric cycle out of reset, ``ahb_hreadyout`` is high from cycle 1 and the first
-transfer can be taken at edge 1. An address phase presented in cycle 0 sees HREADY low and is held by the master
-for one more cycle. This holds after every fabric reset, the first one included.
+If cycle 0 is the first fabric cycle out of reset, ``ahb_hreadyout`` is high in cycle 0 and the first transfer can
+be taken at the edge that ends it. This holds after every fabric reset, the first one included. A master must start
+no transfer before cycle 0. A master whose reset comes from the same ``fab_rst_n`` through a two-flop synchronizer on
+``fab_clk`` meets this, and one that leaves reset earlier can have an address phase that sees HREADY high while
+the slave is still in reset, which is not taken and ends with OKAY.
 
-A transfer in flight when the reset takes effect is abandoned on the bus and gets no response. What it does in
+A transfer in flight when the reset takes effect is abandoned on the bus. Its master is in reset, and the slave
+shows HREADY high with OKAY. What it does in
 the controller depends only on whether the fabric side had raised the request of the crossing at an edge before
 the first edge at which the reset takes effect. The request of a crossed transfer is raised at the edge that ends
 the first cycle of its data phase, or at a later edge of the data phase if the previous handshake has not ended by

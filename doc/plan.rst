@@ -118,7 +118,10 @@ has no requests in the block, and ``vnow`` is 1,000.
      - ``seq_issue_valid`` is high with the descriptor.
 
 So a request entering an empty window reaches the issue port in cycle 7, the specification's limit, and the pick
-itself can take any entry from the cycle after its insert.
+itself can take any entry from the cycle after its insert, unless P1 then holds a pick of its partition or bank,
+which delays it by one cycle. The 7 cycles hold for a request whose partition and bank were not picked in the cycle
+after its insert. The second of two requests of one partition accepted in consecutive cycles finds the window
+empty at its insert and issues 8 cycles after its acceptance.
 
 Back-to-back requests of one partition read ``u_part_state`` before the previous request's write has landed. The
 second request of a pair accepted in cycles 0 and 1 reads the macro at edge 2, the same edge at which the first
@@ -219,7 +222,9 @@ Each cycle the selector picks at most one entry. An entry is eligible in cycle *
 * no register access has suppressed the pick in this cycle
 
 The bank and partition masks mean that one bank or one partition is never picked in two consecutive cycles. One
-issue per cycle therefore needs traffic across two or more banks and two or more partitions.
+issue per cycle therefore needs traffic across two or more banks and two or more partitions. With exactly two of
+each, only requests that differ in both bank and partition can follow each other, so traffic over all four
+combinations loses a cycle at each switch between the two pairs.
 
 Eligible entries fall into six levels, highest first:
 
@@ -246,14 +251,17 @@ Demoted wins over below minimum when both are set, which can happen with MIN abo
 winner: the eligible entry of the highest level, and within that level the one that precedes the others in the
 direction's order matrix. The read and write winners are then compared by rank. A side's rank is its winner's level,
 raised by half a step when any eligible entry of that side at that level is behind (see Finish times). The higher
-rank wins. At equal ranks the read wins, except in two cases:
+rank wins, in write-drain mode too. At equal ranks the read wins, except in two cases:
 
-* In write-drain mode the write wins whenever its level is at least the read's, behind flags aside.
-* When both sides are behind at their level, the two directions take turns. A one-bit turn register, cleared at
-  reset, says which side wins the next such tie, and flips at each edge at which such a tie is decided.
+* When both sides are behind at their level, the two directions take turns, in and out of drain mode. A one-bit
+  turn register, cleared at reset so the read wins the first such tie, says which side wins the next one, and
+  flips at each edge at which such a tie is decided.
+* In write-drain mode the write wins the ties at which neither side is behind. Ties that drain mode decides do not
+  flip the turn register.
 
 Write-drain mode is a register updated at every edge from the number of valid write entries *W* in that cycle. It is
-set when *W* reaches ``DRAIN_HIGH``, cleared when *W* falls to ``DRAIN_LOW``, and held in between.
+set when *W* reaches ``DRAIN_HIGH``, cleared when *W* falls to ``DRAIN_LOW``, and held in between. When
+``DRAIN_HIGH`` is at or below ``DRAIN_LOW`` both can hold, and set wins.
 
 Within a level, virtual-time order across directions therefore holds to within the behind flag. A write of partition
 A with finish time 100 that is queued behind a stream of same-level reads of B and C with finish times of 200 and up
@@ -265,6 +273,10 @@ the write can wait for one more read, by the turn rule. Both sides are behind wh
 of both directions, for example after higher-level picks moved it on, and the turns give neither direction two such
 ties in a row. Two requests that are both ahead of ``vnow`` leave in read-first order, so a write with an earlier
 finish time can follow a read with a later one by the reads it takes to move ``vnow`` past it.
+
+In drain mode the same holds with the directions swapped. A read queued behind a stream of same-level writes with
+later finish times waits for three writes at most, and for one more where both sides are behind, however long drain
+mode lasts. Two requests that are both ahead of ``vnow`` leave in write-first order.
 
 An order over both directions would follow virtual time exactly. It was built first, as a matrix over all 96 entries
 (4,560 bits), and it more than doubled the wire of the window: global routing of that netlist needed 61% of every M2
@@ -495,9 +507,14 @@ measures throughput without register traffic. The exact cycles are in doc/interf
 A gated partition must not fill a queue and then block the single mesh port. Eight partitions with a hard maximum
 of 8 and eight reads queued each would hold all 64 read slots once they reach their maximum, and ready would stay
 low until the period boundary, up to 65,536 cycles. ``mesh_req_throttle[p]`` is therefore high while *p* is gated,
-holds its entry cap (``ENTRY_CAP``, 32 after reset), or has as many requests pending in the block as it has issues
-left, and the mesh holds *p*'s requests upstream. So a mesh that obeys the bit never hands the block a request that
-must wait for the next period. The exact rule is in doc/interface.rst.
+holds its entry cap, or has as many requests pending in the block as it has issues left, and the mesh holds *p*'s
+requests upstream. So a mesh that obeys the bit never hands the block a request that must wait for the next period.
+
+Requests accepted before a partition was paused, or before its maximum was lowered below its count, still wait, as
+do demoted requests under load. ``ENTRY_CAP`` is therefore at most 16 (its reset value), half the write queue, so
+one partition holds at most 19 slots of a direction and every other partition's requests are still accepted. While
+fewer than 16 read or 8 write slots are free, the bit is also high for every demoted partition, so partitions over a
+soft maximum take only slots that the others leave free. The exact rule is in doc/interface.rst.
 
 
 Memories
