@@ -65,7 +65,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=vt_order,gated_fill,period_change,waw,pair_order"
+      "+test=vt_order,gated_fill,period_change,waw,pair_order",
+      "+test=reg_reset_ack,mesh_block_pause,mesh_block_soft,fab_reset_ready,drain_read_bound +mismatch_limit=1000000"
     ]
   },
   "spec": "doc/interface.rst",

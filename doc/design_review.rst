@@ -164,9 +164,11 @@ interface description.
 Faults found in the design
 --------------------------
 
-Two more faults were found after the second review by working cases through the RTL. Both held for the
-specification as it stood. Each is fixed in the specification and the RTL, and each is covered by a directed case
-of the testbench.
+Six more faults were found after the second review by simulating cases through the RTL's ports. Each is fixed in
+the specification and the RTL, and each is covered by a directed case of the testbench that fails on the RTL
+before its fix. The cases of DR-18 to DR-21 are in the run ``test=reg_reset_ack,mesh_block_pause,mesh_block_soft,
+fab_reset_ready,drain_read_bound``, whose raised mismatch limit lets the RTL before the fix reach every directed
+check (the run still fails on any mismatch).
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +211,44 @@ of the testbench.
        MBW_MIN and MBW_MAX word. It passes on the RTL before the fix too, since the hazard needs the request
        synchronizer to resolve a cycle late, which a simulation without delays never does. The fix rests on the
        argument above and the case holds the specified outcome.
+   * - DR-18
+     - A read of MBW_IDR is acknowledged at *a* + 4, and a controller reset takes effect at an edge from *a* + 5 to
+       *a* + 10, before the fabric side has taken the acknowledge through its synchronizer. The reset clears the
+       response registers but the acknowledge already in the synchronizer ends the transfer with OKAY and data 0.
+       A refused write of ACCT_CTL ends with OKAY the same way.
+     - high
+     - The controller keeps an acknowledge already raised through its reset while the synchronized request is high,
+       and the response registers have no reset. They load only at the respond edge, so they are stable whenever
+       the fabric side can see the acknowledge. The crossing waiver of the two registers gives that reason.
+     - directed case reg_reset_ack: the reset swept from *a* + 2 to *a* + 15, every read ends with ERROR or OKAY
+       and 0x0000_2C10, and a refused ACCT_CTL write ends with ERROR at *a* + 4 to *a* + 8. Before the fix 6 of 14
+       reads end OKAY with 0 and all five writes OKAY.
+   * - DR-19
+     - With the credits held, partition 5 (ENTRY_CAP 32 after reset) fills the write queue and is then paused.
+       ``mesh_req_ready`` needs two free slots in each direction, so a read of partition 6 is never accepted. A
+       partition over a soft maximum under load does the same with its demoted writes, and its throttle bit rises
+       only at its cap, so it takes 101 issues a period against a maximum of 8.
+     - high
+     - ``ENTRY_CAP`` resets to 16 and stores at most 16, so one partition holds at most 19 slots of a direction. While
+       fewer than 16 read or 8 write slots are free, demoted partitions are throttled as well.
+     - directed cases mesh_block_pause (partition 5 holds 19, the read of partition 6 issues after 7 cycles, a third
+       partition keeps issuing) and mesh_block_soft (partition 3 at most 9 issues a period writing or reading,
+       ready high in 1,000 of 1,000 cycles). Before the fix: 32 held, the read waits 5,000 cycles, 103 issues a
+       period. The pressure throttle is not reached by these cases, since the caps keep the queues from filling.
+   * - DR-20
+     - With the bus idle, ``fab_rst_n`` is held low for eight edges. ``ahb_hreadyout`` is low in every cycle of the
+       fabric reset, which stalls every master on a bus whose multiplexor still selects the block.
+     - medium
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the cycle that ends with the reset edge until the
+       fabric logic leaves reset, and the register behind ``ahb_hreadyout`` resets to 1.
+     - directed case fab_reset_ready, and the testbench's check in every fabric cycle. Before the fix
+       ``ahb_hreadyout`` is 0 in cycles 3 to 11 and the first transfer is taken one edge late.
+   * - DR-21
+     - Three reads of partition 3 wait while 30 writes of partitions 1 and 2 set drain mode, and the mesh then
+       presents a write every cycle. Writes leave and arrive at one a cycle, so *W* never falls to ``DRAIN_LOW``,
+       and in drain mode the write won every tie of level with behind flags ignored. The reads wait without bound.
+     - high
+     - In drain mode the higher rank still wins, both-behind ties take turns, and drain mode decides only the ties
+       at which neither side is behind. A read that ``vnow`` has passed then goes before writes that are not.
+     - directed case drain_read_bound: the three reads issue 9, 11 and 15 cycles after the credits return. Before the
+       fix they still wait after 2,000 cycles. The pair_order and vt_order cases check the rank rule in drain mode.

@@ -285,6 +285,7 @@ module papayo_bwr_tb;
   int       mismatches = 0;
   int       mismatch_cycles = 0;
   int       mismatch_limit = 1;
+  int       port_faults = 0;
 
   bit       ctrl_reset_hold;
   bit       fab_reset_hold;
@@ -368,6 +369,16 @@ module papayo_bwr_tb;
   bit          mesh_scripted;
   request_t    mesh_current;
 
+  // fixed-rate sources: cycle slot i presents a request of source i when its partition is not throttled
+  typedef struct packed {
+    logic [5:0] partid;
+    logic       write;
+    logic [4:0] first_bank;
+    logic [5:0] banks;
+  } source_t;
+
+  source_t     mesh_sources [$];
+
   // sequencer
   int          credit_delay_min;
   int          credit_delay_max;
@@ -383,6 +394,11 @@ module papayo_bwr_tb;
   // register port
   bit          ahb_data_phase;
   int          ahb_errors_seen;
+
+  // checks that a directed case takes over from the continuous ones
+  logic [63:0] cap_watch;
+  int          cap_peak [64];
+  bit          fab_reset_watch;
 
   function automatic int hard_bound(input logic [31:0] value);
     return value[31] ? int'(value[15:0] >> (16 - period_log2)) : NO_BOUND;
@@ -531,6 +547,7 @@ module papayo_bwr_tb;
     mesh_have = 1'b0;
     mesh_scripted = 1'b0;
     mesh_current = '0;
+    mesh_sources.delete();
 
     // sequencer and register port
     credit_delay_min = 0;
@@ -542,8 +559,22 @@ module papayo_bwr_tb;
     ahb_data_phase = 1'b0;
     ahb_errors_seen = 0;
     hrdata_unmodelled = 1'b0;
+    cap_watch = '0;
+    fab_reset_watch = 1'b0;
+    for (int p = 0; p < 64; p++)
+      cap_peak[p] = 0;
 
     reset_bench_state();
+  endfunction
+
+  // Port rules checked in every cycle count with the mismatches: a raised +mismatch_limit lets the run
+  // reach its directed checks, and the run still fails at its end.
+  function automatic void port_fault(input string message);
+    if (mismatch_limit <= 1) begin
+      fail(message);
+    end else if (port_faults++ < 20) begin
+      $display("%0.3f ns: %s", $realtime, message);
+    end
   endfunction
 
   // output comparison
@@ -785,12 +816,24 @@ module papayo_bwr_tb;
     logic [63:0] junk;
     int          banks [$];
     bit          valid;
+    source_t     source;
 
     // A random request whose partition became throttled goes back upstream; a scripted one waits.
     if (mesh_have && !mesh_scripted && dut_mesh_req_throttle[mesh_current.partid])
       mesh_have = 1'b0;
 
-    if (!mesh_have && script_queue.size() > 0 && script_at[0] <= cycle) begin
+    if (mesh_sources.size() > 0) begin
+      source = mesh_sources[cycle % mesh_sources.size()];
+      request.partid = source.partid;
+      request.tag = 10'(allocate_tag());
+      request.write = source.write;
+      request.bank = source.first_bank + 5'(cycle % int'(source.banks));
+      request.row = row_of(request.bank, 0);
+      request.col = 7'(next_random(MESH_STREAM));
+      mesh_current = request;
+      mesh_have = 1'b1;
+      mesh_scripted = 1'b0;
+    end else if (!mesh_have && script_queue.size() > 0 && script_at[0] <= cycle) begin
       mesh_current = script_queue.pop_front();
       void'(script_at.pop_front());
       mesh_current.tag = 10'(allocate_tag());
@@ -890,7 +933,9 @@ module papayo_bwr_tb;
     for (int p = 0; p < 64; p++) begin
       if (cap_bound[p] > cap_target[p] && outstanding_part[p] <= cap_target[p] + 5)
         cap_bound[p] = cap_target[p];
-      if (outstanding_part[p] > cap_bound[p] + 5)
+      if (cap_watch[p])
+        cap_peak[p] = max_of(cap_peak[p], outstanding_part[p]);
+      else if (outstanding_part[p] > cap_bound[p] + 5)
         fail($sformatf("partition %0d holds %0d requests against an entry cap of %0d", p, outstanding_part[p], cap_bound[p]));
     end
 
@@ -933,10 +978,10 @@ module papayo_bwr_tb;
   // The response of the cycle that ends here is judged at the edge, after the master's half-cycle updates.
   always @(posedge fab_clk) begin
     fab_cycle <= fab_cycle + 1;
-    if (!fab_rst_n && fab_cycle >= fab_assert_cycle + 3 && (!dut_ahb_hreadyout || dut_ahb_hresp))
-      fail("ahb_hreadyout low or ahb_hresp high while the fabric reset is asserted");
+    if (!fab_reset_watch && !fab_rst_n && fab_cycle >= fab_assert_cycle + 3 && (!dut_ahb_hreadyout || dut_ahb_hresp))
+      port_fault("ahb_hreadyout low or ahb_hresp high while the fabric reset is asserted");
     if (fab_rst_n && fab_cycle >= fab_release_cycle + 4 && !ahb_data_phase && (!dut_ahb_hreadyout || dut_ahb_hresp))
-      fail("the register port is not ready and OKAY outside a transfer");
+      port_fault("the register port is not ready and OKAY outside a transfer");
   end
 
   // The master's own reset: asserted with fab_rst_n and released two fab_clk edges after it, as by a
@@ -3529,6 +3574,440 @@ module papayo_bwr_tb;
     finish_run(4000);
   endtask
 
+  // Register access against a controller reset. The decode cycle a of an access started on a given
+  // fabric edge is taken from a read of MBW_PROP, which holds mesh_req_ready low in cycles a + 1 and
+  // a + 2. Both clocks' edges repeat every 20 ns at the nominal periods, so every later access started
+  // at the same point of that beat is decoded at the same offset.
+  localparam real CLOCK_BEAT_NS = 20.0;
+
+  function automatic string response_name(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic beat_edge(input real offset);
+    real phase;
+    forever begin
+      @(posedge fab_clk);
+      phase = $realtime - CLOCK_BEAT_NS * $floor($realtime / CLOCK_BEAT_NS);
+      if (phase > offset - 0.01 && phase < offset + 0.01)
+        break;
+    end
+  endtask
+
+  task automatic watch_ready_low(input int timeout, output int low_cycle);
+    low_cycle = -1;
+    for (int i = 0; i < timeout && low_cycle < 0; i++) begin
+      @(negedge ctrl_clk);
+      if (!dut_mesh_req_ready)
+        low_cycle = cycle;
+    end
+  endtask
+
+  // Sets the reset input falling in cycle at, so that the reset acts at edge at + 2, and holds it for
+  // length edges.
+  task automatic ctrl_reset_at(input int at, input int length);
+    while (cycle < at) begin
+      @(posedge ctrl_clk);
+      #0.1;
+    end
+    ctrl_reset_hold = 1'b1;
+    repeat (length) @(posedge ctrl_clk);
+    ctrl_reset_hold = 1'b0;
+  endtask
+
+  task automatic ctrl_back_up();
+    ctrl_cycles(4);
+    wait_ctrl_up();
+    credit_hold = 1'b0;
+    repeat (6) @(posedge fab_clk);
+  endtask
+
+  task automatic run_reg_reset_ack();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    real         offset;
+    int          start;
+    int          decode;
+    int          low_cycle;
+    int          tag;
+    int          at;
+    int          length;
+    int          good_okay;
+    int          errors;
+    int          bad_okay;
+
+    start_up();
+
+    // decode offset
+    @(posedge fab_clk);
+    offset = $realtime - CLOCK_BEAT_NS * $floor($realtime / CLOCK_BEAT_NS);
+    beat_edge(offset);
+    start = cycle;
+    fork
+      reg_expect(MBW_PROP + 12'h10, 32'h0000_00FF);
+      watch_ready_low(200, low_cycle);
+    join
+    decode = low_cycle - 1 - start;
+    $display("reg_reset_ack: an access started on the reference fabric edge is decoded %0d cycles later", decode);
+
+    // MBW_IDR reads, reset acting at edge a + 2 to a + 15
+    good_okay = 0;
+    errors = 0;
+    bad_okay = 0;
+    for (int edge_offset = 2; edge_offset <= 15; edge_offset++) begin
+      length = 3 + edge_offset % 8;
+      beat_edge(offset);
+      start = cycle;
+      fork
+        ahb_transfer(1'b0, MBW_IDR, 3'b010, '0, rdata, error, aborted);
+        ctrl_reset_at(start + decode + edge_offset - 2, length);
+      join
+      good_okay += int'(!error && rdata == MBW_IDR_VALUE);
+      errors += int'(error);
+      bad_okay += int'(!error && rdata != MBW_IDR_VALUE);
+      directed(!aborted && ctrl_assert_cycle == start + decode + edge_offset - 2
+               && (error || rdata == MBW_IDR_VALUE),
+               $sformatf("reg_reset_ack: controller reset acting at edge a + %0d for %0d edges, the MBW_IDR read ends %s",
+                         edge_offset, length, error ? "ERROR" : $sformatf("OKAY with %h", rdata)));
+      ctrl_back_up();
+    end
+    $display("reg_reset_ack: %0d reads OKAY with %h, %0d ERROR, %0d OKAY with other data", good_okay, MBW_IDR_VALUE,
+             errors, bad_okay);
+    directed(good_okay > 0 && errors > 0,
+             $sformatf("reg_reset_ack: the sweep sees both outcomes (%0d OKAY, %0d ERROR)", good_okay, errors));
+
+    // ACCT_CTL write refused at a + 2 because requests are queued
+    for (int edge_offset = 4; edge_offset <= 8; edge_offset++) begin
+      spend_credits();
+      schedule_request(cycle + 2, 9, 2, row_of(2, 0), 1'b0);
+      schedule_request(cycle + 3, 10, 3, row_of(3, 0), 1'b1);
+      wait_accepted(tag, at, 100);
+      wait_accepted(tag, at, 100);
+      ctrl_cycles(4);
+      fork
+        ahb_transfer(1'b1, ACCT_CTL, 3'b010, 32'd12, rdata, error, aborted);
+        begin
+          watch_ready_low(400, low_cycle);
+          ctrl_reset_at(low_cycle - 1 + edge_offset - 2, 4);
+        end
+      join
+      directed(!aborted && low_cycle >= 0 && error,
+               $sformatf("reg_reset_ack: controller reset acting at edge a + %0d of a refused ACCT_CTL write, which ends %s",
+                         edge_offset, response_name(error)));
+      ctrl_back_up();
+    end
+
+    // first access once the controller is back
+    reg_expect(MBW_IDR, MBW_IDR_VALUE);
+    reg_expect(ACCT_CTL, 32'd16);
+    end_directed("reg_reset_ack");
+    finish_run(4000);
+  endtask
+
+  // One partition paused with its writes queued must leave the mesh port open to the others.
+  localparam int PAUSE_BOUND = 100;
+
+  task automatic run_mesh_block_pause();
+    int tag;
+    int at;
+    int present_at;
+    int held;
+    int accepted;
+    int issues_before;
+    int accepts_before;
+    bit taken;
+    bit issued;
+
+    start_up();
+    cap_watch[5] = 1'b1;
+    credit_hold = 1'b1;
+    mesh_banks = 32'h0000_FF00;
+    traffic(64'h1 << 5, 100, 100);
+    wait_accepts_stop();
+    held = outstanding_part[5];
+    accepted = issued_count[1][5] + held;
+    directed(held <= CAP_LIMIT + 3,
+             $sformatf("mesh_block_pause: partition 5 holds %0d writes with the credits held, at most ENTRY_CAP %0d + 3 (%0d accepted, %0d issued)",
+                       held, CAP_LIMIT, accepted, issued_count[1][5]));
+
+    // pause partition 5 and return the credits
+    write_max(5, 32'h8000_0000);
+    credit_hold = 1'b0;
+    release_credits(credits_held);
+    ctrl_cycles(20);
+
+    // one read of partition 6
+    present_at = cycle + 1;
+    schedule_request(present_at, 6, 20, row_of(20, 0), 1'b0);
+    await_accept(tag, at, 5000, taken);
+    issued = 1'b0;
+    if (taken)
+      await_issue(tag, 1000, issued);
+    directed(issued && tag_issue_cycle[tag] - present_at <= PAUSE_BOUND,
+             $sformatf("mesh_block_pause: with partition 5 paused, a read of partition 6 is accepted and issues within %0d cycles (%s)",
+                       PAUSE_BOUND, !taken ? "not accepted in 5,000 cycles" : !issued ? "accepted, not issued in 1,000 cycles" :
+                       $sformatf("accepted after %0d, issued after %0d", at - present_at, tag_issue_cycle[tag] - present_at)));
+
+    // writes of partition 7
+    mesh_have = 1'b0;
+    issues_before = issued_count[1][7];
+    accepts_before = accepts_total;
+    traffic(64'h1 << 7, 100, 100);
+    ctrl_cycles(400);
+    mesh_random = 1'b0;
+    directed(issued_count[1][7] - issues_before >= 150,
+             $sformatf("mesh_block_pause: writes of partition 7 go on beside the paused partition, %0d accepted and %0d issued in 400 cycles, at least 150",
+                       accepts_total - accepts_before, issued_count[1][7] - issues_before));
+    end_directed("mesh_block_pause");
+
+    write_max(5, 32'h0000_FFFF);
+    finish_run(4000);
+  endtask
+
+  // Issues of partition 3 in the periods that end while its sources run, and the share of cycles with
+  // mesh_req_ready high.
+  task automatic soft_round(input bit slow_write, input int periods, output int worst, output int total,
+                            output int ready_cycles, output int longest_low, output int write_entries);
+    int          first;
+    int          index;
+    int          run;
+    int          cycles;
+    logic [31:0] status;
+
+    mesh_sources.delete();
+    for (int i = 0; i < 9; i++)
+      mesh_sources.push_back('{6'(i % 2), 1'b0, 5'd0, 6'd8});
+    mesh_sources.push_back('{6'd3, slow_write, 5'd8, 6'd8});
+
+    // one period to settle
+    index = period_index;
+    while (period_index == index)
+      @(posedge ctrl_clk);
+    index = period_index;
+    while (period_index == index)
+      @(posedge ctrl_clk);
+    first = period_history[3].size();
+
+    worst = 0;
+    total = 0;
+    ready_cycles = 0;
+    longest_low = 0;
+    write_entries = 0;
+    run = 0;
+    cycles = 0;
+    fork
+      begin
+        while (period_history[3].size() < first + periods)
+          @(posedge ctrl_clk);
+      end
+      begin
+        while (period_history[3].size() < first + periods) begin
+          @(negedge ctrl_clk);
+          cycles++;
+          ready_cycles += int'(dut_mesh_req_ready);
+          run = dut_mesh_req_ready ? 0 : run + 1;
+          longest_low = max_of(longest_low, run);
+        end
+      end
+      begin
+        for (int i = 0; i < 4; i++) begin
+          ctrl_cycles(600);
+          reg_read(STATUS, status);
+          write_entries = max_of(write_entries, int'(status[14:8]));
+        end
+      end
+    join
+    for (int i = first; i < first + periods; i++) begin
+      worst = max_of(worst, period_history[3][i]);
+      total += period_history[3][i];
+    end
+    ready_cycles = ready_cycles * 1000 / cycles;
+    mesh_sources.delete();
+    mesh_have = 1'b0;
+  endtask
+
+  // Partition 3 with a soft maximum of 8 issues a period offers one request in ten cycles beside reads of
+  // partitions 0 and 1 in the other nine, and the sequencer takes 0.8 issues a cycle. Demoted, it may
+  // only have what the reads leave, which is about the same whether it writes or reads.
+  localparam int SOFT_BUDGET = 8;
+  localparam int SOFT_PERIODS = 4;
+  localparam int SOFT_BOUND = 2 * SOFT_BUDGET;
+
+  task automatic run_mesh_block_soft();
+    int worst_write;
+    int total_write;
+    int ready_write;
+    int low_write;
+    int entries_write;
+    int worst_read;
+    int total_read;
+    int ready_read;
+    int low_read;
+    int entries_read;
+
+    start_up();
+    write_k(32'd10, 1'b0);
+    write_max(3, 32'(SOFT_BUDGET << 6));
+    cap_watch = 64'h0B;
+    credit_delay_min = 5;
+    credit_delay_max = 5;
+
+    soft_round(1'b1, SOFT_PERIODS, worst_write, total_write, ready_write, low_write, entries_write);
+    $display("mesh_block_soft: partition 3 writing, %0d issues in %0d periods (at most %0d), ready high %0d/1000, longest low %0d, up to %0d write entries",
+             total_write, SOFT_PERIODS, worst_write, ready_write, low_write, entries_write);
+    quiesce(4000);
+    soft_round(1'b0, SOFT_PERIODS, worst_read, total_read, ready_read, low_read, entries_read);
+    $display("mesh_block_soft: partition 3 reading, %0d issues in %0d periods (at most %0d), ready high %0d/1000, longest low %0d",
+             total_read, SOFT_PERIODS, worst_read, ready_read, low_read);
+
+    directed(worst_write <= SOFT_BOUND,
+             $sformatf("mesh_block_soft: writing over its soft maximum of %0d, partition 3 gets at most %0d issues in each of %0d periods against about %0d offered (%0d in all, worst %0d)",
+                       SOFT_BUDGET, SOFT_BOUND, SOFT_PERIODS, 1024 / 10, total_write, worst_write));
+    directed(worst_read <= SOFT_BOUND,
+             $sformatf("mesh_block_soft: reading over its soft maximum of %0d, partition 3 gets at most %0d issues in each of %0d periods (%0d in all, worst %0d)",
+                       SOFT_BUDGET, SOFT_BOUND, SOFT_PERIODS, total_read, worst_read));
+    directed(total_write <= total_read + SOFT_PERIODS,
+             $sformatf("mesh_block_soft: partition 3 gets no more issues writing than reading, within one a period (%0d and %0d in %0d periods)",
+                       total_write, total_read, SOFT_PERIODS));
+    directed(cap_peak[0] <= CAP_LIMIT + 5 && cap_peak[1] <= CAP_LIMIT + 5 && cap_peak[3] <= CAP_LIMIT + 5,
+             $sformatf("mesh_block_soft: partitions 0, 1 and 3 each hold at most ENTRY_CAP %0d + 5 requests (%0d, %0d, %0d)",
+                       CAP_LIMIT, cap_peak[0], cap_peak[1], cap_peak[3]));
+    directed(ready_write >= 950 && low_write <= 20,
+             $sformatf("mesh_block_soft: mesh_req_ready is high in at least 950/1000 cycles with partition 3 writing (%0d/1000, longest low run %0d cycles, at most 20, up to %0d write entries)",
+                       ready_write, low_write, entries_write));
+
+    end_directed("mesh_block_soft");
+    quiesce(4000);
+    write_max(3, 32'h0000_FFFF);
+    finish_run(4000);
+  endtask
+
+  // Fabric reset with the bus idle, input low for eight fab_clk edges. The block's fabric logic is in
+  // reset in the cycles that end with edges 3 to 10 after the input fell, and the master, reset the same
+  // way, drives its first address phase in the cycle that ends with edge 11.
+  localparam int FAB_RESET_EDGES = 8;
+
+  task automatic run_fab_reset_ready();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          take_edge;
+    bit          high;
+    bit          okay;
+    string       state;
+
+    start_up();
+    ctrl_cycles(20);
+    fab_reset_watch = 1'b1;
+    take_edge = -1;
+    @(posedge fab_clk);
+    #0.1;
+    fab_reset_hold = 1'b1;
+    fork
+      begin
+        // sampled mid-cycle, so the check of edge k judges the cycle that ends with it
+        for (int k = 1; k <= FAB_RESET_EDGES + 6; k++) begin
+          @(negedge fab_clk);
+          #0.1;
+          high = dut_ahb_hreadyout;
+          okay = !dut_ahb_hresp;
+          if (take_edge < 0 && ahb_hsel && ahb_htrans[1] && ahb_hready)
+            take_edge = k;
+          if (k > FAB_RESET_EDGES + 3)
+            continue;
+          if (k < 3)
+            state = "reset not yet acting";
+          else if (k <= FAB_RESET_EDGES + 2)
+            state = "fabric logic in reset";
+          else
+            state = "first cycle out of reset";
+          directed(high && okay,
+                   $sformatf("fab_reset_ready: cycle ending with edge %0d after fab_rst_n fell (%s), ahb_hreadyout %0d ahb_hresp %0d",
+                             k, state, high, !okay));
+          if (k == FAB_RESET_EDGES)
+            fab_reset_hold = 1'b0;
+        end
+      end
+      begin
+        wait (!fab_reset_hold);
+        @(negedge fab_clk);
+        #0.1;
+        ahb_transfer(1'b0, MBW_IDR, 3'b010, '0, rdata, error, aborted);
+      end
+    join
+    fab_reset_watch = 1'b0;
+    directed(take_edge == FAB_RESET_EDGES + 3,
+             $sformatf("fab_reset_ready: the master's first address phase is taken at the first edge out of reset, edge %0d (edge %0d)",
+                       FAB_RESET_EDGES + 3, take_edge));
+    directed(!error && !aborted && rdata == MBW_IDR_VALUE,
+             $sformatf("fab_reset_ready: the first read after the reset ends %s with %h", response_name(error), rdata));
+    end_directed("fab_reset_ready");
+    finish_run(4000);
+  endtask
+
+  // Drain mode must not hold off reads that vnow has passed. Three reads of partition 3 wait behind 30
+  // writes, and then a write of partition 1 or 2 is presented in every cycle.
+  localparam int DRAIN_READ_BOUND = 100;
+
+  task automatic run_drain_read_bound();
+    int          tag;
+    int          at;
+    int          read_tag [3];
+    int          start;
+    int          waited;
+    bit          issued;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    start_up();
+    write_cap(1, 32'd255);
+    write_cap(2, 32'd255);
+    reg_read(ENTRY_CAP + 12'h4, value);
+    directed(value == 32'(CAP_LIMIT), $sformatf("drain_read_bound: ENTRY_CAP[1] written as 255 reads %0d", value));
+    cap_watch = 64'h6;
+
+    spend_credits();
+    for (int i = 0; i < 3; i++)
+      schedule_request(cycle + 2 + i, 3, 20 + i, row_of(5'(20 + i), 0), 1'b0);
+    for (int i = 0; i < 3; i++)
+      wait_accepted(read_tag[i], at, 100);
+    for (int i = 0; i < 30; i++)
+      schedule_request(cycle + 2 + i, 1 + i % 2, i % 8, row_of(5'(i % 8), 0), 1'b1);
+    for (int i = 0; i < 30; i++)
+      wait_accepted(tag, at, 200);
+    ctrl_cycles(8);
+    reg_read(STATUS, status);
+    directed(status[16] && status[14:8] == 30 && status[6:0] == 3,
+             $sformatf("drain_read_bound: 30 writes queued set drain mode, with the three reads waiting (STATUS %h)", status));
+
+    // a write of partition 1 or 2 every cycle, credits back one to three cycles after each issue
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    mesh_sources.push_back('{6'd1, 1'b1, 5'd0, 6'd8});
+    mesh_sources.push_back('{6'd2, 1'b1, 5'd0, 6'd8});
+    credit_hold = 1'b0;
+    release_credits(credits_held);
+    start = cycle;
+    for (int i = 0; i < 3; i++) begin
+      await_issue(read_tag[i], max_of(start + 2000 - cycle, 0), issued);
+      waited = issued ? tag_issue_cycle[read_tag[i]] - start : cycle - start;
+      directed(issued && waited <= DRAIN_READ_BOUND,
+               $sformatf("drain_read_bound: read %0d of partition 3 issues within %0d cycles of the credits' return in drain mode (%s %0d cycles, %0d writes issued)",
+                         i, DRAIN_READ_BOUND, issued ? "issued after" : "waiting after", waited,
+                         issued_count[1][1] + issued_count[1][2]));
+    end
+    reg_read(STATUS, status);
+    $display("drain_read_bound: STATUS %h with the write stream running", status);
+    directed(cap_peak[1] <= CAP_LIMIT + 5 && cap_peak[2] <= CAP_LIMIT + 5,
+             $sformatf("drain_read_bound: partitions 1 and 2 each hold at most ENTRY_CAP %0d + 5 requests (%0d, %0d)",
+                       CAP_LIMIT, cap_peak[1], cap_peak[2]));
+    mesh_sources.delete();
+    mesh_have = 1'b0;
+    end_directed("drain_read_bound");
+    finish_run(4000);
+  endtask
+
   // watchdog, restarted by every case
   initial begin
     int  watchdog_us;
@@ -3549,7 +4028,8 @@ module papayo_bwr_tb;
     case (name)
       "workload", "limits", "rowhit", "regs", "credits", "idle_vnow", "throttle", "ctrl_reset", "fab_reset",
       "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order", "stale_last_finish",
-      "fab_reset_write", "monitor_high":
+      "fab_reset_write", "monitor_high", "reg_reset_ack", "mesh_block_pause", "mesh_block_soft", "fab_reset_ready",
+      "drain_read_bound":
         return 1'b1;
       default:
         return 1'b0;
@@ -3576,6 +4056,11 @@ module papayo_bwr_tb;
       "stale_last_finish": run_stale_last_finish();
       "fab_reset_write": run_fab_reset_write();
       "monitor_high": run_monitor_high();
+      "reg_reset_ack": run_reg_reset_ack();
+      "mesh_block_pause": run_mesh_block_pause();
+      "mesh_block_soft": run_mesh_block_soft();
+      "fab_reset_ready": run_fab_reset_ready();
+      "drain_read_bound": run_drain_read_bound();
     endcase
   endtask
 
@@ -3646,6 +4131,10 @@ module papayo_bwr_tb;
     end
 
     // A raised +mismatch_limit lets the run go on, but any mismatch still fails it.
+    if (port_faults != 0) begin
+      fail($sformatf("%0d cycles broke a register port rule", port_faults));
+      return;
+    end
     if (mismatch_cycles != 0) begin
       fail($sformatf("design and model disagreed in %0d cycles", mismatch_cycles));
       return;
