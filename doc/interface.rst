@@ -546,9 +546,9 @@ The side effects follow from this timeline:
   acknowledge then comes at *a* + 4 as for any other access. Otherwise, at edge *a* + 2, k is set, every count is
   cleared and the period counter restarts, so cycle *a* + 3 is the first cycle of a period. A walk then reads the
   limits of partition *j* at edge *a* + 3 + *j* and rewrites its start and current status and issues left at edge
-  *a* + 4 + *j*, the last at edge *a* + 67. Throttle bit *j* is free from cycle *a* + 3 until the walk has rewritten
-partition *j* (cycle *a* + 5 + *j*). ``mesh_req_ready`` is loaded with 0 at every edge from *a* to *a* + 68, so it is low in
-  cycles *a* + 1 to *a* + 69 and can be high again from *a* + 70. The response is registered at edge *a* + 68 and
+  *a* + 4 + *j*, the last at edge *a* + 67. Throttle bit *j* is free from cycle *a* + 3 until the walk has
+  rewritten partition *j* (cycle *a* + 5 + *j*). ``mesh_req_ready`` is loaded with 0 at every edge from *a* to
+  *a* + 68, so it is low in cycles *a* + 1 to *a* + 69 and can be high again from *a* + 70. The response is registered at edge *a* + 68 and
   the acknowledge is high from cycle *a* + 69.
 
 An access to a macro thus costs one pick, an access to ``u_part_state`` two accept cycles, and no access costs both.
