@@ -66,7 +66,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=vt_order,gated_fill,period_change,waw,pair_order",
-      "+test=reg_reset_ack,mesh_block_pause,mesh_block_soft,fab_reset_ready,drain_read_bound +mismatch_limit=1000000"
+      "+test=reg_reset_ack,mesh_block_pause,mesh_block_soft,fab_reset_ready,drain_read_bound,mesh_pressure_throttle +mismatch_limit=1000000"
     ]
   },
   "spec": "doc/interface.rst",

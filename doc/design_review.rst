@@ -167,7 +167,7 @@ Faults found in the design
 Six more faults were found after the second review by simulating cases through the RTL's ports. Each is fixed in
 the specification and the RTL, and each is covered by a directed case of the testbench that fails on the RTL
 before its fix. The cases of DR-18 to DR-21 are in the run ``test=reg_reset_ack,mesh_block_pause,mesh_block_soft,
-fab_reset_ready,drain_read_bound``, whose raised mismatch limit lets the RTL before the fix reach every directed
+fab_reset_ready,drain_read_bound,mesh_pressure_throttle``, whose raised mismatch limit lets the RTL before the fix reach every directed
 check (the run still fails on any mismatch).
 
 .. list-table::
@@ -234,7 +234,9 @@ check (the run still fails on any mismatch).
      - directed cases mesh_block_pause (partition 5 holds 19, the read of partition 6 issues after 7 cycles, a third
        partition keeps issuing) and mesh_block_soft (partition 3 at most 9 issues a period writing or reading,
        ready high in 1,000 of 1,000 cycles). Before the fix: 32 held, the read waits 5,000 cycles, 103 issues a
-       period. The pressure throttle is not reached by these cases, since the caps keep the queues from filling.
+       period. Directed case mesh_pressure_throttle fills each direction with healthy partitions below their caps
+       and sees a demoted partition's bit rise three cycles after the accept that leaves fewer than 8 write or 16
+       read slots free, and fall as they drain. Without the pressure condition its four pressure checks fail.
    * - DR-20
      - With the bus idle, ``fab_rst_n`` is held low for eight edges. ``ahb_hreadyout`` is low in every cycle of the
        fabric reset, which stalls every master on a bus whose multiplexor still selects the block.

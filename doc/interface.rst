@@ -280,6 +280,8 @@ conditions held during cycle *c*:
 
 * *p*'s current status is gated
 * *p*'s current status is demoted, and fewer than 16 read slots or fewer than 8 write slots are free in cycle *c*
+  (a request accepted in cycle *x* takes its slot at edge *x* + 1, and a pick in cycle *t* frees its slot at edge
+  *t* + 1)
 * *p*'s live count is at least its ``ENTRY_CAP``
 * *p*'s pending count is at least its issues left
 

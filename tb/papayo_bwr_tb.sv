@@ -4008,6 +4008,256 @@ module papayo_bwr_tb;
     finish_run(4000);
   endtask
 
+  // Partition 3 spends a soft maximum of two issues early in a period and then holds three reads, far below
+  // its cap. With the credits held, writes of partitions 4 to 6 and then reads of partitions 8 to 11 take
+  // the free slots of one direction down to the pressure mark and past it, and only partition 3's throttle
+  // bit may follow. A request accepted in cycle x takes its slot at edge x + 1, so the bit loaded at edge
+  // x + 2 is the first to see it. The checks allow a few cycles more.
+  localparam int DEMOTED_PARTITION = 3;
+  localparam int DEMOTED_BUDGET = 2;
+  localparam int LATE_PARTITION = 12;
+  localparam int PRESSURE_SETTLE = 6;
+
+  function automatic int queued(input bit write);
+    int count;
+    count = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (tag_pending[t] && tag_request[t].write == write)
+        count++;
+    return count;
+  endfunction
+
+  function automatic string cycle_after(input int at, input int base, input string name);
+    return (at < 0) ? "never" : $sformatf("%s + %0d", name, at - base);
+  endfunction
+
+  // Watches mesh_req_throttle in mid-cycle for count cycles: the first and last cycles in which the bit
+  // of partition is high and low (-1 for none), and every other bit seen high.
+  task automatic watch_throttle(input int partition, input int count, output int first_high, output int last_high,
+                                output int first_low, output int last_low, output logic [63:0] others_high);
+    first_high = -1;
+    last_high = -1;
+    first_low = -1;
+    last_low = -1;
+    others_high = '0;
+    repeat (count) begin
+      @(negedge ctrl_clk);
+      #0.1;
+      if (dut_mesh_req_throttle[partition]) begin
+        if (first_high < 0)
+          first_high = cycle;
+        last_high = cycle;
+      end else begin
+        if (first_low < 0)
+          first_low = cycle;
+        last_low = cycle;
+      end
+      others_high |= dut_mesh_req_throttle & ~(64'h1 << partition);
+    end
+  endtask
+
+  // Each credit goes back only after the previous one's issue, so no pick follows another and the bank
+  // and partition masks never leave a demoted entry as the only one eligible.
+  task automatic release_singly(input int count);
+    int issues_before;
+    int waited;
+    for (int i = 0; i < count; i++) begin
+      issues_before = issues_total;
+      release_credits(1);
+      waited = 0;
+      while (issues_total == issues_before) begin
+        @(posedge ctrl_clk);
+        waited++;
+        if (waited > 100)
+          fail("no issue within 100 cycles of a returned credit");
+      end
+    end
+  endtask
+
+  task automatic run_mesh_pressure_throttle();
+    int          tag;
+    int          at;
+    int          index;
+    int          mark;
+    int          demoted_tag;
+    int          late_tag;
+    int          writes_before;
+    int          pick;
+    int          release_at;
+    int          fall_reads;
+    int          fall_writes;
+    int          first_high;
+    int          last_high;
+    int          first_low;
+    int          last_low;
+    logic [63:0] others_high;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    start_up();
+    write_k(32'd10, 1'b0);
+    write_stride(LATE_PARTITION, 32'h0000_FFFF);
+    write_max(DEMOTED_PARTITION, 32'(DEMOTED_BUDGET << 6));
+    credit_hold = 1'b1;
+
+    // a fresh period
+    index = period_index;
+    while (period_index == index)
+      @(posedge ctrl_clk);
+    index = period_index;
+
+    // two reads spend the soft budget, six more the credits
+    for (int i = 0; i < DEMOTED_BUDGET; i++)
+      schedule_request(cycle + 1, DEMOTED_PARTITION, i, row_of(5'(i), 0), 1'b0);
+    for (int i = 0; i < ISSUE_CREDITS - DEMOTED_BUDGET; i++)
+      schedule_request(cycle + 1, 40 + i, 16 + i, row_of(5'(16 + i), 0), 1'b0);
+    for (int i = 0; i < ISSUE_CREDITS; i++)
+      wait_accepted(tag, at, 100);
+    while (credits_held < ISSUE_CREDITS)
+      @(posedge ctrl_clk);
+    reg_read(MBWU_RD + 12'(4 * DEMOTED_PARTITION), value);
+    directed(value == DEMOTED_BUDGET && period_count[DEMOTED_PARTITION] == DEMOTED_BUDGET,
+             $sformatf("mesh_pressure_throttle: partition 3 issued its soft maximum of %0d reads in this period (MBWU_RD reads %0d, %0d seen)",
+                       DEMOTED_BUDGET, value, period_count[DEMOTED_PARTITION]));
+
+    // demoted: an older read loses to one stamped about 65,536 later
+    schedule_request(cycle + 1, DEMOTED_PARTITION, 2, row_of(2, 0), 1'b0);
+    schedule_request(cycle + 1, LATE_PARTITION, 5, row_of(5, 0), 1'b0);
+    wait_accepted(demoted_tag, at, 100);
+    wait_accepted(late_tag, at, 100);
+    ctrl_cycles(8);
+    release_singly(1);
+    directed(!tag_pending[late_tag] && tag_pending[demoted_tag],
+             $sformatf("mesh_pressure_throttle: with one credit, the read of partition %0d at stride 65,536 issues ahead of partition 3's older read, which is demoted (issued partition %0d)",
+                       LATE_PARTITION, last_issue.partid));
+
+    // three reads of partition 3, room in both directions
+    schedule_request(cycle + 1, DEMOTED_PARTITION, 3, row_of(3, 0), 1'b0);
+    schedule_request(cycle + 1, DEMOTED_PARTITION, 4, row_of(4, 0), 1'b0);
+    wait_accepted(tag, at, 100);
+    wait_accepted(tag, at, 100);
+    ctrl_cycles(PRESSURE_SETTLE);
+    watch_throttle(DEMOTED_PARTITION, 12, first_high, last_high, first_low, last_low, others_high);
+    reg_read(STATUS, status);
+    directed(first_high < 0 && others_high == 0 && status[6:0] == 3 && status[14:8] == 0,
+             $sformatf("mesh_pressure_throttle: demoted partition 3 holding %0d reads against its cap of %0d is not throttled with %0d read and %0d write slots free (STATUS %h, others %h)",
+                       outstanding_part[DEMOTED_PARTITION], CAP_LIMIT, 64 - queued(1'b0), 32 - queued(1'b1), status, others_high));
+
+    // writes of partitions 4 to 6 up to the mark, 8 write slots free
+    for (int i = 0; i < 24; i++)
+      schedule_request(cycle + 1, 4 + i % 3, i % 16, row_of(5'(i % 16), 0), 1'b1);
+    for (int i = 0; i < 24; i++)
+      wait_accepted(tag, at, 100);
+    ctrl_cycles(PRESSURE_SETTLE);
+    watch_throttle(DEMOTED_PARTITION, 12, first_high, last_high, first_low, last_low, others_high);
+    reg_read(STATUS, status);
+    directed(first_high < 0 && others_high == 0 && status[14:8] == 24,
+             $sformatf("mesh_pressure_throttle: with 24 writes queued (%0d write slots free, 8 is not fewer than 8) partition 3 is not throttled (STATUS %h, others %h)",
+                       32 - queued(1'b1), status, others_high));
+
+    // three more writes, 5 write slots free
+    fork
+      watch_throttle(DEMOTED_PARTITION, 30, first_high, last_high, first_low, last_low, others_high);
+      begin
+        for (int i = 0; i < 3; i++)
+          schedule_request(cycle + 1, 4 + i, 16 + i, row_of(5'(16 + i), 0), 1'b1);
+        wait_accepted(tag, mark, 100);
+        wait_accepted(tag, at, 100);
+        wait_accepted(tag, at, 100);
+      end
+    join
+    reg_read(STATUS, status);
+    $display("mesh_pressure_throttle: 25th write accepted in cycle %0d, partition 3's bit first high in cycle %0d (%s), live counts 3: %0d, 4: %0d, 5: %0d, 6: %0d",
+             mark, first_high, cycle_after(first_high, mark, "x"), outstanding_part[3], outstanding_part[4], outstanding_part[5], outstanding_part[6]);
+    directed(first_high >= 0 && first_high <= mark + PRESSURE_SETTLE && last_high > last_low && last_low < mark + PRESSURE_SETTLE,
+             $sformatf("mesh_pressure_throttle: once a 25th write is accepted in cycle x (%0d write slots free), partition 3 is throttled from cycle %s on, holding %0d reads against its cap of %0d, with a soft maximum that never gates it (STATUS %h)",
+                       32 - queued(1'b1), cycle_after(first_high, mark, "x"), outstanding_part[DEMOTED_PARTITION], CAP_LIMIT, status));
+    directed(others_high == 0 && status[14:8] == 27,
+             $sformatf("mesh_pressure_throttle: partitions 4 to 6, holding %0d, %0d and %0d writes below their caps, are not throttled under write pressure (others %h)",
+                       outstanding_part[4], outstanding_part[5], outstanding_part[6], others_high));
+
+    // three writes leave one at a time
+    writes_before = issued_count[1][4] + issued_count[1][5] + issued_count[1][6];
+    fork
+      watch_throttle(DEMOTED_PARTITION, 40, first_high, last_high, first_low, last_low, others_high);
+      release_singly(3);
+    join
+    pick = last_issue_cycle - 3;
+    directed(issued_count[1][4] + issued_count[1][5] + issued_count[1][6] == writes_before + 3 && last_issue.write
+             && last_high >= 0 && first_low > pick && first_low <= pick + PRESSURE_SETTLE && last_high < first_low,
+             $sformatf("mesh_pressure_throttle: three writes picked one at a time, the last in cycle t = %0d, leave 8 write slots free, and partition 3's bit falls in cycle %s and stays low",
+                       pick, cycle_after(last_high >= 0 ? first_low : -1, pick, "t")));
+
+    // reads of partitions 8 to 11 up to the mark, 16 read slots free
+    for (int i = 0; i < 45; i++)
+      schedule_request(cycle + 1, 8 + i % 4, i % 16, row_of(5'(i % 16), 1), 1'b0);
+    for (int i = 0; i < 45; i++)
+      wait_accepted(tag, at, 100);
+    ctrl_cycles(PRESSURE_SETTLE);
+    watch_throttle(DEMOTED_PARTITION, 12, first_high, last_high, first_low, last_low, others_high);
+    reg_read(STATUS, status);
+    directed(first_high < 0 && others_high == 0 && status[6:0] == 48 && status[14:8] == 24,
+             $sformatf("mesh_pressure_throttle: with 48 reads queued (%0d read slots free, %0d write slots free) partition 3 is not throttled (STATUS %h, others %h)",
+                       64 - queued(1'b0), 32 - queued(1'b1), status, others_high));
+
+    // three more reads, 13 read slots free
+    fork
+      watch_throttle(DEMOTED_PARTITION, 30, first_high, last_high, first_low, last_low, others_high);
+      begin
+        for (int i = 0; i < 3; i++)
+          schedule_request(cycle + 1, 9 + i, 16 + i, row_of(5'(16 + i), 1), 1'b0);
+        wait_accepted(tag, mark, 100);
+        wait_accepted(tag, at, 100);
+        wait_accepted(tag, at, 100);
+      end
+    join
+    reg_read(STATUS, status);
+    $display("mesh_pressure_throttle: 49th read accepted in cycle %0d, partition 3's bit first high in cycle %0d (%s), live counts 3: %0d, 8: %0d, 9: %0d, 10: %0d, 11: %0d",
+             mark, first_high, cycle_after(first_high, mark, "x"), outstanding_part[3], outstanding_part[8], outstanding_part[9],
+             outstanding_part[10], outstanding_part[11]);
+    directed(first_high >= 0 && first_high <= mark + PRESSURE_SETTLE && last_high > last_low && last_low < mark + PRESSURE_SETTLE,
+             $sformatf("mesh_pressure_throttle: once a 49th read is accepted in cycle x (%0d read slots free, %0d write slots free), partition 3 is throttled from cycle %s on, holding %0d reads against its cap of %0d (STATUS %h)",
+                       64 - queued(1'b0), 32 - queued(1'b1), cycle_after(first_high, mark, "x"), outstanding_part[DEMOTED_PARTITION], CAP_LIMIT, status));
+    directed(others_high == 0 && status[6:0] == 51,
+             $sformatf("mesh_pressure_throttle: partitions 8 to 11, holding %0d, %0d, %0d and %0d reads below their caps, and partitions 4 to 6 with their writes, are not throttled under read pressure (others %h)",
+                       outstanding_part[8], outstanding_part[9], outstanding_part[10], outstanding_part[11], others_high));
+
+    // credits back, queues drain
+    credit_hold = 1'b0;
+    release_at = cycle;
+    release_credits(credits_held);
+    first_low = -1;
+    last_high = -1;
+    fall_reads = -1;
+    fall_writes = -1;
+    at = -1;
+    while (at < 0 || cycle < at + 10) begin
+      @(negedge ctrl_clk);
+      #0.1;
+      if (dut_mesh_req_throttle[DEMOTED_PARTITION]) begin
+        last_high = cycle;
+      end else if (first_low < 0) begin
+        first_low = cycle;
+        fall_reads = queued(1'b0);
+        fall_writes = queued(1'b1);
+      end
+      if (at < 0 && outstanding == 0)
+        at = cycle;
+      if (cycle - release_at > 1000)
+        fail("mesh_pressure_throttle: the queues did not drain within 1,000 cycles");
+    end
+    directed(last_high >= release_at && first_low > last_high && period_count[DEMOTED_PARTITION] >= DEMOTED_BUDGET,
+             $sformatf("mesh_pressure_throttle: with the credits returned from cycle r, partition 3's bit, high at first, falls in cycle %s with %0d reads and %0d writes not yet issued, and stays low as the queues drain, though it is still over its soft maximum (%0d issues this period)",
+                       cycle_after(last_high >= 0 ? first_low : -1, release_at, "r"), fall_reads, fall_writes, period_count[DEMOTED_PARTITION]));
+    if (period_index != index)
+      fail("mesh_pressure_throttle: bench error, the checks ran into a period boundary");
+    $display("mesh_pressure_throttle: the checks took %0d cycles of the %0d-cycle period", cycle - 3 - period_base - (index << period_log2), 1 << period_log2);
+
+    end_directed("mesh_pressure_throttle");
+    write_max(DEMOTED_PARTITION, 32'h0000_FFFF);
+    finish_run(4000);
+  endtask
+
   // watchdog, restarted by every case
   initial begin
     int  watchdog_us;
@@ -4029,7 +4279,7 @@ module papayo_bwr_tb;
       "workload", "limits", "rowhit", "regs", "credits", "idle_vnow", "throttle", "ctrl_reset", "fab_reset",
       "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order", "stale_last_finish",
       "fab_reset_write", "monitor_high", "reg_reset_ack", "mesh_block_pause", "mesh_block_soft", "fab_reset_ready",
-      "drain_read_bound":
+      "drain_read_bound", "mesh_pressure_throttle":
         return 1'b1;
       default:
         return 1'b0;
@@ -4061,6 +4311,7 @@ module papayo_bwr_tb;
       "mesh_block_soft": run_mesh_block_soft();
       "fab_reset_ready": run_fab_reset_ready();
       "drain_read_bound": run_drain_read_bound();
+      "mesh_pressure_throttle": run_mesh_pressure_throttle();
     endcase
   endtask
 
