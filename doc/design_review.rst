@@ -166,9 +166,10 @@ Faults found in the design
 
 Six more faults were found after the second review by simulating cases through the RTL's ports. Each is fixed in
 the specification and the RTL, and each is covered by a directed case of the testbench that fails on the RTL
-before its fix. The cases of DR-18 to DR-21 are in the run ``test=reg_reset_ack,mesh_block_pause,mesh_block_soft,
-fab_reset_ready,drain_read_bound,mesh_pressure_throttle``, whose raised mismatch limit lets the RTL before the fix reach every directed
-check (the run still fails on any mismatch).
+before its fix. The cases of DR-18 to DR-21 are in the run ``test=credits,reg_reset_ack,mesh_block_pause,
+mesh_block_soft,fab_reset_ready,drain_read_bound,mesh_pressure_throttle``. On the RTL before the fixes they were
+run with ``+mismatch_limit=1000000``, which lets the run reach every directed check and still fails it at its end
+on any mismatch or port fault.
 
 .. list-table::
    :header-rows: 1
