@@ -60,12 +60,12 @@
       "+test=monitor_high,regs +macro_load=u_mon_wr.u_macro,21,FFFFFFD0,250",
       "+test=credits,reg_reset_ack,mesh_block_pause,mesh_block_soft,fab_reset_ready,drain_read_bound,mesh_pressure_throttle",
       "+test=idle_vnow,stale_last_finish",
-      "+test=throttle",
+      "+test=throttle,ignored_throttle",
       "+test=ctrl_reset,fab_reset,fab_reset_write",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=vt_order,gated_fill,period_change,waw,pair_order"
+      "+test=vt_order,gated_fill,period_change,waw,pair_order,below_min_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -367,6 +367,7 @@ module papayo_bwr_tb;
   int          script_accepted_cycle [$];
   bit          mesh_have;
   bit          mesh_scripted;
+  bit          mesh_ignore_throttle;
   request_t    mesh_current;
 
   // fixed-rate sources: cycle slot i presents a request of source i when its partition is not throttled
@@ -399,6 +400,8 @@ module papayo_bwr_tb;
   logic [63:0] cap_watch;
   int          cap_peak [64];
   bit          fab_reset_watch;
+  bit          throttle_trace_on;
+  logic [63:0] throttle_trace [int];
 
   function automatic int hard_bound(input logic [31:0] value);
     return value[31] ? int'(value[15:0] >> (16 - period_log2)) : NO_BOUND;
@@ -546,6 +549,7 @@ module papayo_bwr_tb;
     script_accepted_cycle.delete();
     mesh_have = 1'b0;
     mesh_scripted = 1'b0;
+    mesh_ignore_throttle = 1'b0;
     mesh_current = '0;
     mesh_sources.delete();
 
@@ -561,6 +565,8 @@ module papayo_bwr_tb;
     hrdata_unmodelled = 1'b0;
     cap_watch = '0;
     fab_reset_watch = 1'b0;
+    throttle_trace_on = 1'b0;
+    throttle_trace.delete();
     for (int p = 0; p < 64; p++)
       cap_peak[p] = 0;
 
@@ -854,7 +860,7 @@ module papayo_bwr_tb;
       mesh_scripted = 1'b0;
     end
 
-    valid = mesh_have && !dut_mesh_req_throttle[mesh_current.partid];
+    valid = mesh_have && (mesh_ignore_throttle || !dut_mesh_req_throttle[mesh_current.partid]);
     junk[63:32] = next_random(MESH_STREAM);
     junk[31:0] = next_random(MESH_STREAM);
     request = valid ? mesh_current : request_t'(junk[45:0]);
@@ -925,6 +931,8 @@ module papayo_bwr_tb;
       period_index = -1;
     end
 
+    if (throttle_trace_on)
+      throttle_trace[cycle] = dut_mesh_req_throttle;
     track_period();
     observe_issue();
     drive_sequencer();
@@ -3412,7 +3420,8 @@ module papayo_bwr_tb;
     return errors;
   endfunction
 
-  task automatic order_round(input int set, input int n, input int path, input int hits, output bit in_order);
+  task automatic order_round(input int set, input int n, input int path, input int hits, output bit in_order,
+                             input logic [63:0] below_min = '0);
     int rank_of [96];
     int ranks [$];
     int tags [64];
@@ -3443,7 +3452,7 @@ module papayo_bwr_tb;
         round_bank[round_size] = bank;
         round_partid[round_size] = rank_of[s];
         round_ft[round_size] = rank_of[s] + 1;
-        round_level[round_size] = hit ? 3 : 2;
+        round_level[round_size] = (below_min[rank_of[s]] ? 4 : 2) + int'(hit);
         round_size++;
       end
     end
@@ -3477,22 +3486,9 @@ module papayo_bwr_tb;
       in_order &= int'(issue_log[r].request.tag) == tags[r];
   endtask
 
-  task automatic run_pair_order();
-    int    tag;
-    int    at;
-    int    n;
-    int    late;
-    int    waited;
-    int    wrong;
-    int    rounds;
-    int    drain_value;
-    bit    in_order;
-    bit    ok;
-    string report;
-    string first_report;
-    string name;
-
-    start_up();
+  // Strides by partition number, drain mode off, every bank open, and the credits spent.
+  task automatic order_setup(input string name);
+    int waited;
     for (int p = 0; p < 64; p++)
       write_stride(p, 32'(p));
 
@@ -3508,9 +3504,27 @@ module papayo_bwr_tb;
       @(posedge ctrl_clk);
       waited++;
       if (waited > 400)
-        fail("pair_order: the requests that spend the credits did not issue");
+        fail($sformatf("%s: the requests that spend the credits did not issue", name));
     end
     ctrl_cycles(4);
+  endtask
+
+  task automatic run_pair_order();
+    int    tag;
+    int    at;
+    int    n;
+    int    late;
+    int    wrong;
+    int    rounds;
+    int    drain_value;
+    bit    in_order;
+    bit    ok;
+    string report;
+    string first_report;
+    string name;
+
+    start_up();
+    order_setup("pair_order");
 
     // each direction alone, in finish-time order over every ordered pair of its slots
     for (int set = READ_SET; set <= WRITE_SET; set++) begin
@@ -3571,6 +3585,65 @@ module papayo_bwr_tb;
     write_drain(32'h0000_0818);
 
     end_directed("pair_order");
+    finish_run(4000);
+  endtask
+
+  // The pair_order rounds of each direction alone, first with every partition below its minimum, where
+  // each ordered pair of slots meets as winner and runner-up at level 4 or 5, and then with only the odd
+  // partitions below it, so that the two kinds of level meet within one round. Every pick is held to the
+  // rank rule.
+  task automatic run_below_min_order();
+    int          n;
+    int          late;
+    int          wrong;
+    int          hits;
+    bit          in_order;
+    string       report;
+    string       first_report;
+    string       name;
+    logic [63:0] below_min;
+
+    start_up();
+    order_setup("below_min_order");
+    for (int p = 0; p < 64; p++)
+      write_min(p, 32'h0000_8000);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1)
+        for (int p = 0; p < 64; p += 2)
+          write_min(p, 32'h0);
+      below_min = (phase == 0) ? '1 : {32{2'b10}};
+      for (int set = READ_SET; set <= WRITE_SET; set++) begin
+        n = (set == READ_SET) ? 64 : 32;
+        late = 0;
+        wrong = 0;
+        first_report = "";
+        for (int path = 0; path < n; path++) begin
+          if (phase == 0)
+            hits = (path % 2 == 0) ? HIT_ALL : HIT_NONE;
+          else
+            hits = path % 3;
+          order_round(set, n, path, hits, in_order, below_min);
+          late += !in_order;
+          if (check_rank_order(127, 0, report) != 0) begin
+            wrong++;
+            if (first_report == "")
+              first_report = $sformatf(", first in path %0d: %s", path, report);
+          end
+        end
+        name = (set == READ_SET) ? "read" : "write";
+        if (phase == 0)
+          directed(late == 0 && wrong == 0,
+                   $sformatf("below_min_order: %s slots with every partition below its minimum issued in finish-time order in every one of %0d rounds (%0d did not, %0d broke the rank rule%s)",
+                             name, n, late, wrong, first_report));
+        else
+          directed(wrong == 0,
+                   $sformatf("below_min_order: %s slots with the odd partitions below their minimum issued by level and finish time in every one of %0d rounds (%0d did not%s)",
+                             name, n, wrong, first_report));
+      end
+    end
+
+    end_directed("below_min_order");
     finish_run(4000);
   endtask
 
@@ -4258,6 +4331,124 @@ module papayo_bwr_tb;
     finish_run(4000);
   endtask
 
+  // A mesh that ignores mesh_req_throttle fills the window from one partition at a time with the credits
+  // held, so the partition's live count passes 64. No partition is gated, demoted or near its issues left,
+  // and the bit of every partition in cycle c + 1 must be set exactly when its live count in cycle c is
+  // at least its ENTRY_CAP. A request accepted in cycle x is live in cycles x + 3 to t + 1 for its pick in
+  // cycle t, and that pick issues in cycle t + 3.
+  localparam int OVERRUN_REQUESTS = 96;
+
+  function automatic int cap_rule_misses(input int from, input int to, input int partition, output int peak,
+                                         output string report);
+    int          first [$];
+    int          last [$];
+    int          owner [$];
+    int          live [64];
+    int          misses;
+    logic [63:0] expected;
+    logic [63:0] seen;
+
+    for (int t = 0; t < TAGS; t++)
+      if (tag_accept_cycle[t] >= from && tag_accept_cycle[t] <= to) begin
+        first.push_back(tag_accept_cycle[t] + 3);
+        last.push_back(tag_pending[t] ? to : tag_issue_cycle[t] - 2);
+        owner.push_back(int'(tag_request[t].partid));
+      end
+
+    misses = 0;
+    peak = 0;
+    report = "";
+    for (int c = from; c < to; c++) begin
+      for (int p = 0; p < 64; p++)
+        live[p] = 0;
+      foreach (first[i])
+        if (c >= first[i] && c <= last[i])
+          live[owner[i]]++;
+      peak = max_of(peak, live[partition]);
+      for (int p = 0; p < 64; p++)
+        expected[p] = live[p] >= int'(cap_shadow[p]);
+      seen = throttle_trace.exists(c + 1) ? throttle_trace[c + 1] : ~expected;
+      if (seen != expected) begin
+        misses++;
+        for (int p = 0; p < 64; p++)
+          if (seen[p] != expected[p] && report == "")
+            report = $sformatf("bit %0d is %0d in cycle %0d, live count %0d in cycle %0d against ENTRY_CAP %0d",
+                                 p, seen[p], c + 1, live[p], c, cap_shadow[p]);
+      end
+    end
+    return misses;
+  endfunction
+
+  task automatic overrun_round(input int partition, output int peak, output int misses, output string report);
+    int from;
+    int waited;
+
+    throttle_trace.delete();
+    from = cycle;
+    spend_credits();
+    for (int i = 0; i < OVERRUN_REQUESTS; i++)
+      schedule_request(cycle + 1, partition, i % 32, row_of(5'(i % 32), 0), i % 3 == 0);
+    wait_accepts_stop();
+
+    // the requests that found the window full go back upstream
+    script_queue.delete();
+    script_at.delete();
+    script_accepted_tag.delete();
+    script_accepted_cycle.delete();
+    mesh_have = 1'b0;
+
+    credit_hold = 1'b0;
+    release_credits(credits_held);
+    waited = 0;
+    while (outstanding != 0) begin
+      @(posedge ctrl_clk);
+      waited++;
+      if (waited > 1000)
+        fail($sformatf("ignored_throttle: %0d requests of partition %0d still queued 1000 cycles after the credits came back",
+                       outstanding, partition));
+    end
+    ctrl_cycles(8);
+    misses = cap_rule_misses(from, cycle, partition, peak, report);
+  endtask
+
+  task automatic run_ignored_throttle();
+    int    peak [64];
+    int    misses;
+    int    total;
+    int    lowest;
+    string report;
+    string first_report;
+
+    start_up();
+    for (int p = 0; p < 64; p++)
+      write_cap(p, 32'(p % 17));
+    cap_watch = '1;
+    mesh_ignore_throttle = 1'b1;
+    throttle_trace_on = 1'b1;
+
+    total = 0;
+    first_report = "";
+    lowest = NO_BOUND;
+    for (int p = 0; p < 64; p++) begin
+      overrun_round(p, peak[p], misses, report);
+      total += misses;
+      lowest = (peak[p] < lowest) ? peak[p] : lowest;
+      if (misses != 0 && first_report == "")
+        first_report = $sformatf(", first in the round of partition %0d: %s", p, report);
+    end
+    mesh_ignore_throttle = 1'b0;
+    throttle_trace_on = 1'b0;
+
+    directed(lowest >= 64,
+             $sformatf("ignored_throttle: every partition reached a live count of at least 64 with the throttle ignored (lowest %0d, partition 47 %0d against ENTRY_CAP %0d)",
+                       lowest, peak[47], cap_shadow[47]));
+    directed(total == 0,
+             $sformatf("ignored_throttle: every throttle bit followed its partition's live count against ENTRY_CAP one cycle later in all 64 rounds (%0d cycles differ%s)",
+                       total, first_report));
+    end_directed("ignored_throttle");
+    finish_run(4000);
+  endtask
+
   // watchdog, restarted by every case
   initial begin
     int  watchdog_us;
@@ -4279,7 +4470,7 @@ module papayo_bwr_tb;
       "workload", "limits", "rowhit", "regs", "credits", "idle_vnow", "throttle", "ctrl_reset", "fab_reset",
       "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order", "stale_last_finish",
       "fab_reset_write", "monitor_high", "reg_reset_ack", "mesh_block_pause", "mesh_block_soft", "fab_reset_ready",
-      "drain_read_bound", "mesh_pressure_throttle":
+      "drain_read_bound", "mesh_pressure_throttle", "ignored_throttle", "below_min_order":
         return 1'b1;
       default:
         return 1'b0;
@@ -4312,6 +4503,8 @@ module papayo_bwr_tb;
       "fab_reset_ready": run_fab_reset_ready();
       "drain_read_bound": run_drain_read_bound();
       "mesh_pressure_throttle": run_mesh_pressure_throttle();
+      "ignored_throttle": run_ignored_throttle();
+      "below_min_order": run_below_min_order();
     endcase
   endtask
 
