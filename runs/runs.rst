@@ -307,3 +307,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - router: 0 markers after 17 passes (1 h 13 min, 42.3 GB); sign-off DRC, LVS and routing pass
      - 14,926
      - release.rst
+   * - release-1.1
+     - e59078b (RTL of DR-18 to DR-21, six ECO swap rounds), clean clone with the locked limits beside it
+     - sign-off, own checks, views (``make signoff`` 3 h 50 min)
+     - -93.0 by sign-off; -128.5 global routes, -200.3 extracted before the ECO
+     - -2.39
+     - +4.0 (FF)
+     - 1 (M4, after ten extra iterations)
+     - router: 0 markers after 14 passes (1 h 13 min, 42.5 GB); sign-off DRC, LVS and routing pass
+     - 14,896
+     - release-1.1.rst

@@ -11,59 +11,66 @@ port on the 250 MHz fabric clock. The block is built flat in ASAP7 at 800 MHz wi
 The specification is doc/plan.rst (design, derivations, floorplan and clocking) and doc/interface.rst (ports,
 registers, timing, resets, ordering). doc/design_review.rst answers the review findings.
 
-![Placement by unit, 226.4 x 141.5 um, release run](runs/release-units.png)
+![Placement by unit, 226.4 x 141.5 um, release-1.1 run](runs/release-1.1-units.png)
 
-The picture is the global-route database of the release run (commit c192789, runs/release.rst), drawn by
+The picture is the global-route database of run release-1.1 (commit e59078b, runs/release-1.1.rst), drawn by
 scripts/unit_cells.tcl and scripts/unit_picture.py: window blue, accounting green, ingress orange, register
 control purple, selector red, macros dark grey (four in the northeast corner, four in the southeast), ports black
-on the north, south and west edges, and the ctrl_clk trunk from the southwest corner in red.
+on the north, south and west edges, and the ctrl_clk trunk from the southwest corner in red. The routed layout of
+the same run is runs/release-1.1-route.png.
 
-## Release 1.0
+## Release 1.1
 
-The design is **not signed off**. Release 1.0 is the release run of runs/release.rst: `make signoff` and then
-`make views` and `make check-views`, every stage from the flow of commit c192789 (a clone of 4df3b70, fast-forwarded
-to c192789 during global routing, before the one hook in which the two differ, so it is not a run started from a
-clean checkout of c192789), netlist of the frozen RTL 659c70f. `make signoff` took 3 h 22 min (42.3 GB peak) and
-ended:
+The design is **not signed off**. Release 1.1 is run release-1.1 (runs/release-1.1.rst): a clean clone of commit
+e59078b, with the locked limits beside it, ran `make signoff` and then `make views` and `make check-views`. The
+commit holds the RTL fixes of DR-18 to DR-21 (doc/design_review.rst) and six ECO setup rounds. `make signoff` took
+3 h 51 min (42.5 GB peak in the detailed route), and its sign-off run ended:
 
-    SIGNOFF OPEN papayo_bwr (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN papayo_bwr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-1.0 contains the RTL of 659c70f, the flow and constraints of c192789, and the views that `make views` writes from
-the run's final database (GDS, LEF abstract, netlists, SPEF and late and early Liberty models for SS, TT and FF,
-SDC of both modes); `make check-views` passed all 10 items on them (every port within 1.3 ps). What stays open,
-each with its three attempts in signoff/pending: setup at SS by 25.6 ps on the pick loop (the ECO was still
-gaining), signal slew at 359 pins (repair does not see the nets while scan_en is held by case analysis; both fixes
-tried cost setup on the global routes and were reverted), clock slew at TT 74.8 ps at 58 pins, macro clock insertion
-352.0 ps and register skew 80.4 ps (flop insertion 349.6 ps and flop skew 78.0 ps pass), and 660 clock segments off
-M6 and M7. The lock check did not compare (the clone had no locked limits beside it; CI compares them). Closed:
-hold, DRC, LVS, routing, static drop, reserved tracks, padding, scan shift, the reset check, throughput, latency.
+The target itself failed, since the own clock checks and the clock-layer rule fail (below). Commits after e59078b
+change the testbench, documents and run records only; their function checks ran on their own (`signoff run --only
+lock,design,bench,mutants,coverage` at d67ce1a: 5 of 5 pass, every mutant caught). `make check-views` passed all 10
+items on the run's views (every port within 1.0 ps at SS, TT and FF).
 
-| Target (the specification's) | Limit | Release run | Run, commit |
+The RTL fixes cost timing on this run. Setup at SS misses by 93.0 ps against release 1.0's 25.6 ps. The global
+route fought overflow through all its extra iterations and read -128.5 ps against -33.0 ps, and the ECO's swaps
+stalled at -90 ps after three rounds. The clock insertion grew to 374.3 ps over the new placement, and slew
+worsened. What was not traced is in Known weaknesses. Closed: hold, DRC, LVS, routing, static drop, reserved
+tracks, padding, scan shift, the reset check, the lock, throughput and latency.
+
+| Target (the specification's) | Limit | Release 1.1 | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -25.6 ps by sign-off (45 of 29,089 endpoints, TNS -0.29 ns); -33.0 ps on the global routes | release, c192789 |
-| Hold, 10 ps uncertainty | WNS >= 0 | +3.3 ps at FF, +10.6 ps at TT, +20.7 ps at SS (func and shift) | release, c192789 |
-| Signal slew | 0.32 ns | 359 pins over at SS (233 TT, 265 FF), worst 0.419 ns | release, c192789 |
-| Clock slew at TT | 60 ps | 74.8 ps, 58 of 13,974 clock pins over | release, c192789 |
-| Port budgets | constrained | sdc, constrained and exceptions pass; port registers within the limit of the mean arrival | release, c192789 |
-| ctrl_clk insertion / skew at SS | 350 ps / 80 ps | flops 349.6 ps, skew 78.0 ps (pass); macros 352.0 ps, register skew 80.4 ps (fail) (scripts/clock_report.tcl) | release, c192789 |
-| SLVT share | at most 35% | 17.8% | release, c192789 |
-| Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD at u_desc_rd0, 1.36% VSS at u_desc_wr0 (estimate near the macros) | release, c192789 |
-| Power (TT, workload window) | reported | 75.9 mW (macros 47.5 mW, estimate) | release, c192789 |
-| Outline | at most 32,027 um2 | 226.368 x 141.480 um = 32,027 um2 | release, c192789 |
-| Starting utilization | 52% | 51.6% at the start of placement (route-s3); placement stages unchanged since | route-s3, 18a8900 |
-| Accept and issue throughput | 51.2 GB/s | 51.2 and 51.2 GB/s | release, 659c70f |
-| Latency from an empty window | 7 cycles | 7 cycles | release, 659c70f |
-| Size | about 50,000 cells | 99,803 synthesized (the plan corrects its size to about 100,000 at 96 entries) | release, 659c70f |
-| Routing | no overflow, no violation | 0 overflow; 0 router markers after 17 passes; sign-off routing passes | release, c192789 |
-| DRC and LVS | no error beyond a stock block's | pass | release, c192789 |
-| Rule report: clock trunk, padding, reserved tracks | 0, 0, 0 | 660, 0, 0 | release, c192789 |
-| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; reset check passes on the RTL and 6_final.v | release, c192789 |
-| Testbench, coverage, mutants | pass; 90%; 85% and 70% | bench 16 of 16, gate-level 24 of 24; coverage and mutants pass | release, 659c70f |
-| Views | usable | check-views 10 of 10 | release, c192789 |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -93.0 ps by sign-off (48 of 29,100 endpoints, TNS -2.39 ns), pick loop; -128.5 ps on the global routes | release-1.1, e59078b |
+| Hold, 10 ps uncertainty | WNS >= 0 | +4.0 ps at FF, +10.9 ps at TT, +20.9 ps at SS (func and shift) | release-1.1, e59078b |
+| Signal slew | 0.32 ns | 436 pins over at SS (326 TT, 344 FF), worst 0.443 ns | release-1.1, e59078b |
+| Clock slew at TT | 60 ps | 87.8 ps, 128 of 13,974 clock pins over | release-1.1, e59078b |
+| Port budgets | constrained | sdc, constrained and exceptions pass; port registers within 22.5 ps of the mean arrival | release-1.1, e59078b |
+| ctrl_clk insertion / skew at SS | 350 ps / 80 ps | flops 374.3 ps, skew 83.0 ps; macros 369.7 ps, register skew 83.0 ps (all fail, scripts/clock_report.tcl) | release-1.1, e59078b |
+| SLVT share | at most 35% | 20.0% | release-1.1, e59078b |
+| Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD at u_desc_rd0, 1.37% VSS at u_desc_wr0 (estimate near the macros) | release-1.1, e59078b |
+| Power (TT, workload window) | reported | 76.0 mW (macros 47.6 mW, estimate) | release-1.1, e59078b |
+| Outline | at most 32,027 um2 | 226.368 x 141.480 um = 32,027 um2 | release-1.1, e59078b |
+| Starting utilization | 52% | 51.7% at placement | release-1.1, e59078b |
+| Accept and issue throughput | 51.2 GB/s | 51.2 and 51.2 GB/s on the testbench's workload: partitions 0 to 7, all 32 banks, four rows a bank, a request every cycle with 40% writes, credits back within two cycles | release-1.1, e59078b |
+| Latency from an empty window | 7 cycles | 7 cycles | release-1.1, e59078b |
+| Size | about 50,000 cells | 100,082 synthesized (the plan corrects its size to about 100,000 at 96 entries) | release-1.1, e59078b |
+| Routing | no overflow, no violation | 1 overflow on M4 on the global routes; 0 router markers after 14 passes; sign-off routing passes | release-1.1, e59078b |
+| DRC and LVS | no error beyond a stock block's | pass | release-1.1, e59078b |
+| Rule report: clock trunk, padding, reserved tracks | 0, 0, 0 | 669, 0, 0 | release-1.1, e59078b |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; reset check passes on the RTL and 6_final.v | release-1.1, e59078b |
+| Testbench, coverage, mutants | pass; 90%; 85% and 70% | bench 16 of 16, gate-level 24 of 24 (release-1.1); at d67ce1a bench 16 of 16, 98.7% lines and 98.1% branches, mutants 30 of 30 and 20 of 20 | release-1.1, e59078b; d67ce1a |
+| Views | usable | check-views 10 of 10 | release-1.1, e59078b |
 
 Figures near the macros rest on the fakeregfiles' typical-only Liberty and are estimates.
 
 ## Earlier runs
+
+Release 1.0 (runs/release.rst) was the same flow with four ECO rounds (c192789) on the RTL of 659c70f, before the
+fixes of DR-18 to DR-21. It ended `SIGNOFF OPEN` with 24 passed (the lock not compared) and setup -25.6 ps at SS
+(-33.0 ps on the global routes), signal slew at 359 pins, clock slew 74.8 ps at 58 pins, flop insertion 349.6 ps and
+skew 78.0 ps (pass), macro insertion 352.0 ps and register skew 80.4 ps (fail), and 660 clock segments off M6 and
+M7. Its clone had been fast-forwarded during global routing, so it was not a run from a clean checkout of its commit.
 
 Before the release run, the latest whole run was route-roots (runs/route-roots.rst): the netlist of the
 frozen RTL (659c70f), the flow of 932bde5 up to global routing (clock tree built from its two root nets, wire
@@ -125,9 +132,10 @@ macros rest on the fakeregfiles' typical-only Liberty and are estimates.
 The RTL was first frozen at commit 4758b3a and again at 1d2f0b7 (runs/route-frozen.rst gives the reason). It
 changed after that freeze for two review findings, each shown by a directed case: DR-16 (a stale last finish read
 as ahead of ``vnow``, case stale_last_finish) and DR-17 (a fabric reset in the middle of a register access, case
-fab_reset_write). The RTL is frozen again at commit 659c70f, with the outline of 226.368 by 141.48 um, now a locked
+fab_reset_write). The RTL was frozen again at commit 659c70f, with the outline of 226.368 by 141.48 um, now a locked
 goal (die_area_um2 at most 32,027). From there on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message.
+failing test, named in its commit message. It changed once since, at e59078b, for four faults shown by simulation
+through the ports (DR-18 to DR-21), each with a directed case that fails on the RTL before it.
 
 ## Building and testing
 
@@ -186,29 +194,30 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
-- The release run is not a run from a clean checkout of its commit: its clone of 4df3b70 was fast-forwarded to
-  c192789 during global routing, before the hook in which the two differ (runs/release.rst). Its lock check did not
-  compare the locked limits.
+- Setup misses by 93.0 ps on release-1.1 (pick loop). Its global route read -128.5 ps where release 1.0's read
+  -33.0 ps. The router left one overflow after all ten extra iterations, and repair_design then inserted 202
+  buffers in 108 nets with incremental routes (47 nets on release 1.0). The first release attempt had a similar
+  repair (98 nets) and the same worst slack of -291.6 ps at repair's start. Incremental routes that detour nets, as
+  measured once on grt-slew, are the likely mechanism, but this run's nets and congestion map were not read.
+- The ECO's six swap rounds stalled at -90 ps after the third; no buffering or sizing ECO with rerouting was tried.
+- Clock insertion is 374.3 ps and skew 83.0 ps on release-1.1 (limits 350 and 80 ps, release 1.0 349.6 and 78.0);
+  clock slew at TT is 87.8 ps at 128 pins, and the clock trunk leaves M6 and M7 in 669 segments.
+- Writes of several partitions paused at once can still fill the write queue and hold ``mesh_req_ready`` low, when
+  their ``ENTRY_CAP`` plus 3 add up to more than 30 (doc/interface.rst, Throttle). The block guarantees the port
+  only against one such partition and against demoted ones.
+- A master that leaves reset before the block's fabric logic (two ``fab_clk`` edges after ``fab_rst_n`` rises) can
+  have its first address phase see HREADY high while the slave is still in reset; that transfer is not taken and
+  ends with OKAY (doc/interface.rst, Fabric reset alone).
 - Why scan_en leaves of at most 32 loads (90e9413) took global-route setup from -33.0 to -160.2 ps was not traced;
   the change was reverted. The slew step of 4df3b70 detoured nets in its incremental global routes (-126.4 ps) and
-  was reverted; with scan_en held again it left 141 pins over the limit, which were not read.
-- The ECO's fourth setup round still gained 13.8 ps; more rounds have not been tried.
-- The routed layout picture of the release run came out at 337 KB and is not committed; the README shows its
-  placement picture by unit.
-- doc/integration.rst was brought to the release run's figures only in part in this session (see its opening).
-- A whole flow does not yet fit a session with room to spare: on route-roots `make gds` from the global routes
-  took 2 h 14 min (detailed route 1 h 33 min, 41.5 GB; ECO 31 min, its router 43.7 GB of the machine's 48), on
-  top of about 52 minutes to the global routes and 32 minutes of sign-off.
-- The ECO swaps threshold voltages only; on route-roots its second setup round still gained 13.5 ps, and the
-  long nets behind SLVT placement buffers that break the slew limit need buffering, which the ECO does not do
-  without rerouting. Router markers left by its hold step are routed once more and otherwise withdraw the hold
-  step (flow/eco.tcl); that path has not been exercised, since route-roots' hold step left none.
-- Clock insertion is 353.7 ps and skew 88.1 ps on route-roots (limits 350 and 80 ps); the clock trunk leaves M6
-  and M7 in 662 segments.
-- The changes after route-roots (gate groups at most 30 um wide, scan_en leaves of at most 32 loads, wires
-  estimated before the SDC is read, port buffers marked after their supplies are tied) have been judged at the
-  tree step and global route only; the SDC change read -74.1 ps on the global routes against -30.9 ps, on the same
-  register-to-register pick-loop paths, which the input budgets do not time.
+  was reverted.
+- A whole flow barely fits a session: `make signoff` from a clean checkout took 3 h 51 min on release-1.1
+  (detailed route 1 h 13 min at 42.5 GB of the machine's 48, ECO about 30 minutes, sign-off 37 minutes), and
+  `make views` with `make check-views` another 12 minutes.
+- The ECO swaps threshold voltages only, and the long nets behind SLVT placement buffers that break the slew limit
+  need buffering, which the ECO does not do without rerouting. Router markers left by its hold step are routed
+  once more and otherwise withdraw the hold step (flow/eco.tcl); that path has not been exercised, since no hold
+  step so far left any.
 - The final stage's hook (flow/pre_final_report.tcl) is no make prerequisite of the final stage: a change to it
   is only picked up by running `$(ORFS) do-6_report` or from an empty build folder.
 - Across directions, virtual-time order holds only to within the behind flag (doc/plan.rst, Selection and
