@@ -9,21 +9,12 @@ which enters at the southwest corner from the PHY's clock spine, and the AHB-Lit
 which is asynchronous to it. What is seen at the ports cycle by cycle is specified in doc/interface.rst, and the
 floorplan and clocking are derived in doc/plan.rst.
 
-The block is not signed off. Every layout figure here comes from the release run (runs/release.rst): ``make
-signoff`` and ``make views`` at the pinned thread counts, with every stage from the flow of commit c192789 and the
-netlist of the frozen RTL (659c70f), unless another run is named. Its whole sign-off run ended in ``SIGNOFF FAIL``,
-and signoff/pending lists every miss with its figure.
+The block is not signed off. Every layout figure here comes from run release-1.1 (runs/release-1.1.rst): ``make
+signoff`` and ``make views`` from a clean checkout of commit e59078b at the pinned thread counts, unless another run
+is named. Its whole sign-off run ended in ``SIGNOFF OPEN`` (setup, clock slew and signal slew open), and
+signoff/pending lists every miss with its figure.
 
-Partly updated: the opening, pins, supply pins and scan chains carry the release run's figures; the clock,
-power, drop and layer sections below still carry route-split's and are marked by their run. The release run's own
-figures for them: ``ctrl_clk`` mean arrival 281.3 ps at SS, 221.3 ps at TT, 189.8 ps at FF (sign-off), flop
-insertion 349.6 ps and skew 78.0 ps at SS and 230.0 ps and 47.0 ps at FF, macros 352.0 ps at SS and 232.1 ps at FF
-(scripts/clock_report.tcl, FF with CHECK_CORNER=FF); ``fab_clk`` mean 118.3, 91.8 and 77.5 ps; port registers
-within 21.8 ps of the mean at SS; power 75.9 mW at TT (macros 47.5 mW, an estimate); static drop 1.03% VDD and 1.36%
-VSS by sign-off; 660 clock segments off M6 and M7 and 0 shapes on reserved tracks; setup -25.6 ps at SS by
-sign-off.
-
-``make views`` writes the hand-off views into build/views from the release run's final database: GDS, LEF
+``make views`` writes the hand-off views into build/views from release-1.1's final database: GDS, LEF
 abstract, netlists with and without supply pins, SPEF, a late and an early Liberty timing model for each of the
 slow, typical and fast corners (each corner in a session of its own), and the SDC of both modes. The kit has no
 GDS for the fakeregfile macros, so their cells are empty in the block's GDS, and every timing figure that passes
@@ -44,10 +35,10 @@ The input setup and hold arcs are the same in both files, since the writer alrea
 Neither model carries derates, so the top applies its own.
 
 ``make check-views`` compares each pair of models with the routed block at the ports and allows 5 ps. On
-route-s3-full's views every port agrees except ``mesh_req_ready``, whose clock-to-output delay is about 10 ps short
-in both models at every corner. Its driver is placed 116 um east of its pin, and the model's table over load
-follows the driver's own cell delay only. With the 5 fF port load the block's arrival grows by 11 ps at SS, most of
-it in the wire to the pin, and the model's by 1 ps. The top should allow those 10 ps of setup at that output.
+release-1.1's views every port agrees within 1.0 ps at SS, TT and FF, since the output ports are buffered at their
+pins. On route-s3-full's views, before that buffering, ``mesh_req_ready`` came out about 10 ps short in both models,
+because its driver stood 116 um from its pin and the model's table over load follows the driver's own cell delay
+only.
 
 
 Signal pins
@@ -56,7 +47,7 @@ Signal pins
 Pins are placed by flow/floorplan.tcl on tracks, in the same place in every run. North and south pins are on M5,
 on tracks that are not reserved (see Layers and tracks), and west pins are on M4. Each pin is a 24 nm wide and
 200 nm deep rectangle at the die edge. Positions are the pin centers in um from the die origin at the southwest
-corner, along x on the north and south edges and along y on the west edge. They were read from the release run's
+corner, along x on the north and south edges and along y on the west edge. They were read from release-1.1's
 LEF abstract with scripts/pin_table.py.
 
 .. list-table:: North edge, M5, 112 pins at a pitch of 1.34 to 1.44 um, bit 0 at the west end
@@ -259,7 +250,7 @@ and the pairs centered on the core.
    * - Connection
      - Each strap is a pin of its net along its whole length. The chip's grid lands on them from above.
 
-These positions were read from the release run's LEF abstract with scripts/pin_table.py.
+These positions were read from release-1.1's LEF abstract with scripts/pin_table.py.
 
 Inside the block, horizontal M8 straps 0.8 um wide run in VSS and VDD pairs every 5 um, and vertical M7 and M5
 straps every 2.688 um join them to the M1 and M2 rails and to every macro's M4 supply pins. Extra M5 and M7 straps
@@ -281,7 +272,7 @@ should be clocked at that mean arrival, and the chip should deliver ``ctrl_clk``
 those registers by that much. The specification's limits are 350 ps of insertion and 80 ps of skew for ``ctrl_clk``
 at SS.
 
-.. list-table:: Clock arrival at the registers, routed database of route-split
+.. list-table:: Clock arrival at the registers, routed database of release-1.1
    :header-rows: 1
    :widths: 12 8 16 30 14 20
 
@@ -293,48 +284,47 @@ at SS.
      - Port registers, worst from the mean (sign-off)
    * - ``ctrl_clk``
      - SS
-     - 310.0 ps
-     - flops 294.3 to 364.3 ps, macros 363.1 to 367.3 ps
-     - 70.0 ps flops, 73.0 ps with macros
-     - 15.5 ps
+     - 312.5 ps
+     - flops 291.3 to 374.3 ps, macros 364.5 to 369.7 ps
+     - 83.0 ps flops, 83.0 ps with macros
+     - 22.5 ps
    * - ``ctrl_clk``
      - TT
-     - 244.1 ps
+     - 250.4 ps
      - not measured
      - not measured
-     - 12.3 ps
+     - 18.3 ps
    * - ``ctrl_clk``
      - FF
-     - 209.7 ps
-     - flops 198.7 to 244.3 ps, macros 241.1 to 246.6 ps
-     - 45.5 ps flops, 47.9 ps with macros
-     - 10.0 ps
+     - 217.8 ps
+     - flops 200.7 to 262.4 ps, macros 247.8 to 251.7 ps
+     - 61.7 ps flops, 61.7 ps with macros
+     - 16.3 ps
    * - ``fab_clk``
      - SS
-     - 106.4 ps
-     - 110.4 to 128.7 ps
-     - 18.3 ps
-     - 13.8 ps
+     - 114.3 ps
+     - 119.4 to 144.8 ps
+     - 25.4 ps
+     - 20.5 ps
    * - ``fab_clk``
      - TT
-     - 82.8 ps
+     - 89.6 ps
      - not measured
      - not measured
-     - 11.8 ps
+     - 18.5 ps
    * - ``fab_clk``
      - FF
-     - 69.8 ps
-     - 71.5 to 86.1 ps
-     - 14.6 ps
-     - 10.9 ps
+     - 76.0 ps
+     - 78.0 to 100.4 ps
+     - 22.4 ps
+     - 17.6 ps
 
 The mean arrival is sign-off's figure from the whole sign-off run. It takes the midpoint of each register's early
 and late arrival and averages it over the registers. The late arrivals carry the 5% late derate of the constraints.
-At SS they come from scripts/clock_report.tcl on the routed database, with parasitics extracted from the route. We
-read the FF rows with the same script and the same extracted parasitics, giving it the fast-corner libraries, which
-it does not load by itself. ``ctrl_clk`` insertion at SS is 364.3 ps on the flops and 367.3 ps on the macros, so the
-350 ps limit is not met, and skew is met. The later run x2 (runs/route-pads.rst), with the current flow on the same
-netlist, reads 349.6 ps of insertion at SS after its tree, on placement parasitics only.
+They come from scripts/clock_report.tcl on the routed database, with parasitics extracted from the route, at SS and,
+with ``CHECK_CORNER=FF``, at FF. ``ctrl_clk`` insertion at SS is 374.3 ps on the flops and 369.7 ps on the macros,
+and skew 83.0 ps, so neither the 350 ps nor the 80 ps limit is met (release 1.0, on the RTL before the fixes of
+DR-18 to DR-21: 349.6 ps and 78.0 ps on the flops).
 
 
 Port budgets
@@ -406,9 +396,9 @@ before the mean clock arrival, and that an output changes no earlier than that i
 covers its own registers' hold times. Every functional output is driven from a register, and no input reaches an
 output without passing a register.
 
-The whole sign-off run of route-split passed the constraint checks (sdc, constrained and exceptions), and the
+The whole sign-off run of release-1.1 passed the constraint checks (sdc, constrained and exceptions), and the
 port registers lie within the limit about the mean (table above). The port paths are timed in its slack check,
-which fails on the pick loop inside the block (-106.7 ps at SS).
+which fails on the pick loop inside the block (-93.0 ps at SS).
 
 
 Resets
@@ -510,25 +500,25 @@ Power and IR drop
 -----------------
 
 Power is measured by sign-off on the routed database at TT, with the activity of the testbench's workload run in
-its steady-state window from 3,269.4 to 13,269.4 ns (10 us, without register traffic). In run route-split it came
-to 75.5 mW.
+its steady-state window from 3,309.4 to 13,309.4 ns (10 us, without register traffic). In release-1.1 it came to
+76.0 mW.
 
-.. list-table:: Power, whole sign-off run of route-split, TT, workload window
+.. list-table:: Power, whole sign-off run of release-1.1, TT, workload window
    :header-rows: 1
    :widths: 60 40
 
    * - Group
      - mW
    * - Macros (eight)
-     - 47.5
+     - 47.6
    * - Clock network
-     - 12.7
+     - 12.3
    * - Sequential cells
      - 9.1
    * - Combinational cells
-     - 6.1
+     - 6.9
    * - Total
-     - 75.5
+     - 76.0
 
 The plan takes each macro at 1.5 mW for IR analysis, as the specification does. Sign-off adds those 1.5 mW to each
 macro's own Liberty power, so each macro draws about 5.9 mW and the eight together 47.5 mW, most of the block's
@@ -536,37 +526,14 @@ power. The fakeregfile Liberty has a typical view only, and the activity comes f
 delays, so glitch power is left out. The power figure is therefore an estimate.
 
 The specification allows a static drop of 3% of the typical 0.7 V supply (21 mV) on each rail, measured with ideal
-supplies at the block's M9 pins. In route-split the drop peaked at the north-east macros.
-
-.. list-table:: Static drop per rail
-   :header-rows: 1
-   :widths: 40 15 15 30
-
-   * - Grid and analysis
-     - VDD
-     - VSS
-     - Kind
-   * - Earlier grid, whole sign-off run of route-split, routed database
-     - 4.22% (29.5 mV at ``u_desc_rd1``)
-     - 6.22% (43.5 mV at ``u_desc_wr0``)
-     - sign-off figure, not met
-   * - Current grid, analysis in the manner of sign-off (its instance power, M9 pins as ideal supplies) on a
-       placed database
-     - 1.03%
-     - 1.36%
-     - estimate, not a sign-off figure
-   * - Current grid, flow/pdn_finish.tcl at the floorplan (logic power spread over the taps, each macro at its
-       Liberty power, 35.5 mW for the eight)
-     - 0.76%
-     - 1.02%
-     - estimate, below sign-off's macro power
-
-The current grid (commits 276acdd and c08e2af) puts the M9 straps in pairs and adds M5 and M7 straps over every
-macro. It has not yet been through a routed sign-off run.
+supplies at the block's M9 pins. Sign-off on release-1.1's routed database reads 1.03% on VDD (7.2 mV at
+``u_desc_rd0``) and 1.37% on VSS (9.6 mV at ``u_desc_wr0``), both at the north-east macros. These rest on the power
+above and are estimates. The grid puts the M9 straps in pairs and adds M5 and M7 straps over every macro (commits
+276acdd and c08e2af). The earlier grid read 4.22% and 6.22% on route-split.
 
 In the chip, the drop from the bumps down to the block's M9 pins adds to the block's own drop, so the chip's limit
 is shared out between the levels. For example, if the chip allows 3% at the cells and the block takes 1.4% by the
-current estimate, the levels above may drop at most 1.6% to the block's pins. The share given to the block must be
+sign-off figure, the levels above may drop at most 1.6% to the block's pins. The share given to the block must be
 at least the block's measured drop.
 
 
@@ -605,9 +572,9 @@ the reserved tracks of M5 and M6, which carry nothing of the block's.
 Clock nets above the final leaf buffers are routed on M6 and M7 only, vias and pin access aside, and that holds
 for both clocks. The reserved tracks are counted from the first track of each layer's grid, and the block keeps no
 wire, via, pin or strap on them, its supply shapes keeping the layer's spacing to a minimum-width wire on every
-reserved track. On route-split's routed database the rule report still finds 1,672 clock wire segments off M6 and
-M7 (on the nets below the clock gates and on ``fab_clk`` near its pin) and 171 shapes on reserved tracks, wires of
-the one-pass route. Both stand in signoff/pending.
+reserved track. On release-1.1's routed database the rule report finds no shape on a reserved track, but 669 clock
+wire segments off M6 and M7 (on ``fab_clk`` near its pin and on the upper ``ctrl_clk`` nets), which stand in
+signoff/pending.
 
 
 Scan
@@ -622,7 +589,7 @@ either mode, so it must be stable before the first clock edge of a shift or a ca
 In ``shift`` both clocks run at 10 ns (100 MHz), and the scan ports are budgeted at 4.0 ns each way
 (constraints/papayo_bwr.shift.sdc).
 
-.. list-table:: Chains of the release run (13,974 scan flops, scan_chains.tsv of its flow folder)
+.. list-table:: Chains of release-1.1 (13,974 scan flops, scan_chains.tsv of its flow folder)
    :header-rows: 1
    :widths: 25 20 15 40
 
@@ -649,7 +616,8 @@ count. Each ``scan_in`` has a buffer, and each ``scan_out`` is gated with ``scan
 functional mode, with a buffer between each gate and its ``scan_out`` pin. Synchronizer flops are kept off the
 chain ends. The chains are stitched by location after
 global placement (flow/scan_stitch.tcl), which writes the order of every chain to scan_chains.tsv in the flow's
-results folder. Patterns must be made from that list of the release run. On the release run's final database all 17 chains shift in the project's scan shift simulation.
+results folder. Patterns must be made from that list of release-1.1. On its final database all 17 chains shift in
+the project's scan shift simulation.
 
 
 Where the figures come from
@@ -662,39 +630,31 @@ Where the figures come from
    * - Figure
      - Made by
      - Basis
-   * - Pin positions
-     - route-split, routed database
-     - Placed by script, unchanged since
-   * - Supply pin positions
-     - Floorplan database of the current flow/pdn.tcl
-     - Measured. The views of route-split have the earlier straps.
+   * - Pin and supply pin positions
+     - release-1.1's LEF abstract, scripts/pin_table.py
+     - Placed by script, the same in every run
    * - Clock arrival, skew, port registers
-     - route-split, whole sign-off run and scripts/clock_report.tcl
-     - Extracted parasitics of a one-pass route. Macro clock pins time against a typical-only macro model.
+     - release-1.1, whole sign-off run and scripts/clock_report.tcl (SS, and FF with ``CHECK_CORNER=FF``)
+     - Extracted parasitics of the routed database. Macro clock pins time against a typical-only macro model.
    * - Port budgets and assumptions
      - constraints/ and signoff/papayo_bwr.limits.toml
      - The specification's
-   * - Power, 75.5 mW
-     - route-split, whole sign-off run
+   * - Power, 76.0 mW
+     - release-1.1, whole sign-off run
      - Estimate, from the typical-only macro Liberty with 1.5 mW added to each and zero-delay activity
-   * - Static drop, 4.22% and 6.22%
-     - route-split, whole sign-off run
-     - Estimate, since it rests on the power above. Earlier grid.
-   * - Static drop, 1.03% and 1.36%
-     - Analysis in the manner of sign-off on a placed database
-     - Estimate, current grid, not a sign-off figure
+   * - Static drop, 1.03% and 1.37%
+     - release-1.1, whole sign-off run
+     - Estimate, since it rests on the power above
    * - Scan chains
-     - route-split, flow/scan_stitch.tcl
+     - release-1.1, flow/scan_stitch.tcl and the scan shift check on 6_final.odb
      - Lengths follow from the flop count
    * - Timing through the macros, and the block's late and early Liberty timing models
-     - route-split, and ``make views`` on its database
+     - release-1.1, and ``make views`` and ``make check-views`` on its database (10 of 10 items, ports within 1.0 ps)
      - Estimate, since the fakeregfile Liberty has a typical view only and carries a 10% derate at every corner
    * - Routing, DRC and LVS around and over the macros
-     - route-split
+     - release-1.1
      - The kit's LEF abstract of each fakeregfile macro. The kit has no GDS for them, so their cells are empty
        in the block's GDS.
    * - The block's LEF abstract
-     - ``make views`` on route-split's database
-     - Earlier M9 straps, one-pass route
-
-The release run will rebuild every stage from a clean checkout, and its own figures will replace these.
+     - ``make views`` on release-1.1's database
+     - The current M9 straps and pins
