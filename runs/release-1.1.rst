@@ -26,7 +26,9 @@ The global route then read far worse than release 1.0's, as the first release at
 
 Release 1.0 (route-span's global routes) had no overflow, 47 slew repairs and -112.5 ps at repair_timing's
 iteration 0, and ended at -33.0 ps. The first release attempt (90e9413) had 97 repairs and -291.6 ps at iteration 0.
-Here the global router fought overflow through all ten extra iterations, and in both bad runs repair_design put in
+The congestion report of the fifth extra iteration lists 30 gcells with horizontal overflow of one track, all at
+x = 86 to 113 um and y = 101 to 138 um, in the northern middle of the window, and one remains after the tenth. Here
+the global router fought overflow through all ten extra iterations, and in both bad runs repair_design put in
 about twice the buffers, followed by incremental routes. Detours like those that grt-slew measured on one net (125
 to 511 guides) are the likely mechanism. This run's nets were not read, and the first attempt's overflow was not
 kept, so the cause is not shown.
@@ -127,7 +129,7 @@ covered, in 588 s at -j 6.
 What was not done
 -----------------
 
-The global-route loss was not traced to nets: no probe of this run's global routes against release 1.0's was run,
-and the congestion map was not read. No further ECO (buffering or sizing with rerouting) was tried, since a route
+The global-route loss was not traced to nets: no probe of this run's global routes against release 1.0's was run
+(release 1.0's databases are gone), and the congestion was read only from the report's list, not drawn. No further ECO (buffering or sizing with rerouting) was tried, since a route
 and sign-off take about 2.5 hours and the session did not have them. The routed picture is
 runs/release-1.1-route.png (scripts/layout_image.tcl at 700 pixels, reduced to 64 colours with ImageMagick).

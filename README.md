@@ -29,11 +29,12 @@ commit holds the RTL fixes of DR-18 to DR-21 (doc/design_review.rst) and six ECO
     SIGNOFF OPEN papayo_bwr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The target itself failed, since the own clock checks and the clock-layer rule fail (below). Commits after e59078b
-change the testbench, documents and run records only; their function checks ran on their own (`signoff run --only
+change the testbench and its run list, documents, open items and run records only; their function checks ran on their own (`signoff run --only
 lock,design,bench,mutants,coverage` at d67ce1a: 5 of 5 pass, every mutant caught). `make check-views` passed all 10
 items on the run's views (every port within 1.0 ps at SS, TT and FF).
 
-The RTL fixes cost timing on this run. Setup at SS misses by 93.0 ps against release 1.0's 25.6 ps. The global
+This run closed worse than release 1.0, whose netlist lacked the fixes; whether the fixes themselves or the
+placement that followed them cost the timing was not separated. Setup at SS misses by 93.0 ps against 25.6 ps. The global
 route fought overflow through all its extra iterations and read -128.5 ps against -33.0 ps, and the ECO's swaps
 stalled at -90 ps after three rounds. The clock insertion grew to 374.3 ps over the new placement, and slew
 worsened. What was not traced is in Known weaknesses. Closed: hold, DRC, LVS, routing, static drop, reserved
