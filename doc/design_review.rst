@@ -165,9 +165,9 @@ Faults found in the design
 --------------------------
 
 Six more faults were found after the second review, DR-16 and DR-17 by working cases through the RTL and DR-18 to
-DR-21 by simulating cases through its ports. Each is fixed in
-the specification and the RTL, and each is covered by a directed case of the testbench that fails on the RTL
-before its fix. The cases of DR-18 to DR-21 are in the run ``test=credits,reg_reset_ack,mesh_block_pause,
+DR-21 by simulating cases through its ports. Each is fixed in the specification and the RTL and covered by a
+directed case of the testbench, which fails on the RTL before the fix for every fault but DR-17 (see its row). The
+cases of DR-18 to DR-21 are in the run ``test=credits,reg_reset_ack,mesh_block_pause,
 mesh_block_soft,fab_reset_ready,drain_read_bound,mesh_pressure_throttle``. On the RTL before the fixes they were
 run with ``+mismatch_limit=1000000``, which lets the run reach every directed check and still fails it at its end
 on any mismatch or port fault.
