@@ -167,7 +167,8 @@ Tcl and GNU make.
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and a late and an early Liberty model for each of SS, TT and FF (each corner in a session of its own), SDC, and a note of what rests on estimates |
 | `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and port setup on the late and hold on the early model within 5 ps. On route-roots' views all 10 items pass, every port within 1.2 ps at SS, TT and FF (route-clkpad's within 1.1 ps) (route-s3-full's failed 6 at `mesh_req_ready`, before the output ports were buffered at their pins) |
 
-`make test` passed in 1,001 s (16.7 minutes) in the landing CI of commit 67edf78, and in 1,954 s at e35d11d,
+A clean clone of 81ad3de passed `make test` in 1,137 s (19.0 minutes) on this machine with an empty HOME. `make test`
+passed in 1,001 s (16.7 minutes) in the landing CI of commit 67edf78, and in 1,954 s at e35d11d,
 against the 20 minutes CI aims at (77 minutes at 21e88ad, before global placement in CI left out its timing- and
 routability-driven passes and the function checks moved beside the flow). The landing CI of 67edf78 is thus inside
 the aim. On this machine synthesis alone took about 17.5 minutes, 12.7 of them in one ABC run over the flat
