@@ -300,14 +300,12 @@ pending count 1 and the bit stays low, and the second makes it 2 and the bit is 
 that were accepted before software lowered a maximum, or that the mesh presents while the bit is high, can still
 wait gated until the period boundary.
 
-The entry cap keeps a partition whose requests cannot issue from filling a direction. ``ENTRY_CAP`` is at most 16,
-half the write queue, so such a partition (paused, its maximum lowered below its count, or demoted under load) holds
-at most 19 slots of a direction, and the other partitions keep at least 13 write slots and 45 read slots. Demoted
-partitions also get the bit while a direction is short of free slots, so several partitions over their soft maximum
-cannot fill it either. Gated requests of two or more partitions that were accepted before their gating can still
-fill the write queue when their caps plus 3 add up to more than 30, and ready then stays low for every partition
-until they can issue. Software that pauses several partitions at once with writes queued must keep their caps
-below that sum.
+The entry cap keeps one partition whose requests cannot issue from filling a direction. ``ENTRY_CAP`` is at most
+16, half the write queue, so such a partition (paused, its maximum lowered below its count, or demoted under load)
+holds at most 19 slots of a direction, and the other partitions keep at least 13 write slots and 45 read slots.
+Demoted partitions also get the bit while a direction is short of free slots, so several partitions over their soft
+maximum cannot fill it either. Gated requests of several partitions can still fill a direction, and are then
+released one at a time (see Release of gated requests).
 
 The entry-cap condition is one cycle behind the live count. When the live count first reaches the cap in cycle *c*,
 S1 and S2 may still hold two uncounted requests of *p*, and a third may be accepted at edge *c* itself. So in cycle
@@ -319,9 +317,38 @@ limit write shows in cycle *a* + 5 of the access, and one that comes from a peri
 cycle *b* + 2.
 
 A maximum budget of zero (MAX below 2^(16-k)) with HARDLIM set gates the partition for the whole of every period. Its
-queued requests wait and its throttle bit stays high until software raises MAX. A maximum budget of zero without
+queued requests wait, apart from any released under the rule below, and its throttle bit stays high until software
+raises MAX. A maximum budget of zero without
 HARDLIM demotes the partition for the whole period, so its requests still issue when nothing else is eligible. A
 minimum budget of zero means the partition is never below its minimum. An ``ENTRY_CAP`` of zero keeps the bit high.
+
+Release of gated requests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request that was accepted while its partition could issue is gated when a later limit write pauses the partition
+or lowers its maximum below its count, and it then waits like any other gated request. Any request in the block can
+be gated that way, so gated requests alone can hold every slot that ready gives out, and requests that the mesh
+presents while their bit is high add to them. No rule that keeps every gated request waiting can then keep the port
+open. A direction that holds only gated requests therefore releases them one at a time. The gated entries of a
+direction are eligible in cycle *c* + 1 when all of these hold in cycle *c*:
+
+* fewer than two slots of the direction are free after edge *c*
+* every entry of the direction in the window belongs to a partition whose current status is gated (an entry
+  leaves the window at the edge that registers its pick)
+* no request of the direction is in S1, S2 or S3, or is accepted in cycle *c*
+* the gated entries of the direction were not eligible in cycle *c* by this rule
+
+A released entry competes by the usual levels and order, and its pick counts for its partition and its monitor like
+any other issue, so its partition stays gated. The pick in cycle *t* frees its slot at edge *t* + 1, so the
+condition no longer holds in cycle *t* + 1 and ready can be high from cycle *t* + 2. Each time a direction fills with
+gated requests, one of them issues and the rest wait until their partition's status lets them issue. A paused
+partition, or one whose maximum was lowered below its count, so exceeds its maximum by one request in a direction
+each time that direction fills. With a mesh that obeys the bit, that takes a limit write that gates requests already
+in the block; a mesh that presents a gated partition's requests while its bit is high refills the direction, and one
+of its requests issues each time.
+
+Every partition that is not gated keeps the port: its requests are accepted once a direction has two free slots, and
+they issue by the usual rules.
 
 
 Issue port and credits
@@ -538,7 +565,8 @@ The side effects follow from this timeline:
 * A capture read returns the capture word when the monitor's copied flag, as held in cycle *a* + 2, is set, and the
   live monitor otherwise.
 * A limit write applies to every queued entry of its partition from cycle *a* + 4. Picks in *a* + 2 and *a* + 3 still
-  see the old status. The partition's count in the current period is kept.
+  see the old status. The partition's count in the current period is kept. Entries that it gates wait, apart from
+  those released under Release of gated requests.
 * A stride write applies to every request accepted after cycle *a* + 2. Requests accepted up to cycle *a* keep the
   old stride, and none are accepted in *a* + 1 and *a* + 2. Finish times already stamped do not change.
 * DRAIN_CTL and ENTRY_CAP take effect from edge *a* + 2. The first drain-mode update and the first throttle bit that
@@ -682,7 +710,9 @@ Ordering and conflicts
    * - A limit change and queued requests
      - Queued entries and requests in ingress take the new status from cycle *a* + 4, both current and
        period-start. Lowering a budget below the count already reached gates (or demotes) the partition for the
-       rest of the period. Restoring a paused partition lets its queued requests issue from cycle *a* + 4.
+       rest of the period. Its queued requests wait, and a direction that holds only gated requests releases one
+       of them at a time (Release of gated requests). Restoring a paused partition lets its queued requests issue
+       from cycle *a* + 4.
    * - A stride change and queued requests
      - Queued finish times stay as stamped. Requests accepted after cycle *a* + 2 use the new stride.
    * - A change of k and queued requests

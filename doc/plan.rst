@@ -512,9 +512,20 @@ requests upstream. So a mesh that obeys the bit never hands the block a request 
 
 Requests accepted before a partition was paused, or before its maximum was lowered below its count, still wait, as
 do demoted requests under load. ``ENTRY_CAP`` is therefore at most 16 (its reset value), half the write queue, so
-one partition holds at most 19 slots of a direction and every other partition's requests are still accepted. While
-fewer than 16 read or 8 write slots are free, the bit is also high for every demoted partition, so partitions over a
-soft maximum take only slots that the others leave free. The exact rule is in doc/interface.rst.
+one partition holds at most 19 slots of a direction. While fewer than 16 read or 8 write slots are free, the bit is
+also high for every demoted partition, so partitions over a soft maximum take only slots that the others leave free.
+
+Neither bound covers several gated partitions. Any request in the block can be gated by a later limit write, so
+requests of partitions paused together can hold every slot that ready gives out, and a rule that keeps every gated
+request waiting would then keep the port shut for every partition. Ingress therefore watches each direction: when
+fewer than two of its slots are free after an edge, the window holds only entries of gated partitions, and no request
+of that direction is in S1 to S3 or being accepted, it sets that direction's release flag for one cycle. While the
+flag is set, the direction's gated entries are eligible, so one of them issues, counts for its partition, frees its
+slot, and ready rises two cycles after the pick. The flag is never set in two cycles in a row, so a fill of gated
+requests releases exactly one request, and the hard maximum is exceeded by that one request per direction per
+fill. The flag is a register, and the window forms its open signal (an entry whose partition is not gated) from
+registered status bits, so the pick loop gains only a mask on an input that is already registered. The exact rule is
+in doc/interface.rst (Release of gated requests).
 
 
 Memories

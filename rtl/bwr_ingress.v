@@ -77,6 +77,10 @@ module bwr_ingress #(
     input      [5:0]           ps_sw_write_addr,
     input      [15:0]          ps_sw_write_stride,
     input                      window_busy,
+    input                      rd_open,
+    input                      wr_open,
+    output reg                 rd_release,
+    output reg                 wr_release,
     output     [5:0]           query_partid,
     input                      query_ahead,
     output                     core_busy,
@@ -352,6 +356,32 @@ module bwr_ingress #(
 
     // S1
     wire accept = mesh_req_valid && mesh_req_ready;
+
+    // Release of gated requests
+    // Any request in the block can be gated by a later limit write, so gated requests alone can hold
+    // all but one slot of a direction and keep ready low. When a direction has fewer than two free
+    // slots after this edge, no entry of it whose partition is not gated, and no request of it in S1,
+    // S2, S3 or being accepted, its gated entries are eligible in the next cycle. The flag is never
+    // high in two cycles in a row, so the pick that it allows reaches the free count before it is set
+    // again, and one gated request issues each time.
+    wire rd_coming = (accept && !mesh_req_write)
+                     || (s1_valid && !s1_write)
+                     || (s2_valid && !s2_write)
+                     || (s3_valid && !s3_write);
+    wire wr_coming = (accept && mesh_req_write)
+                     || (s1_valid && s1_write)
+                     || (s2_valid && s2_write)
+                     || (s3_valid && s3_write);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rd_release <= 1'b0;
+            wr_release <= 1'b0;
+        end else begin
+            rd_release <= (free_rd_next < 2) && !rd_open && !rd_coming && !rd_release;
+            wr_release <= (free_wr_next < 2) && !wr_open && !wr_coming && !wr_release;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -3,10 +3,12 @@
 // order bit, which says whether i beats j: a higher level, or the same level and earlier
 // in the order matrix. The winner is the eligible entry that no eligible entry beats, so
 // the previous pick only has to pass the bank and partition masks before the matrix.
+// While gated_release is high, entries of gated partitions are eligible too.
 module bwr_select_direction #(
     parameter ENTRIES = 64
 ) (
     input                              issue_ok,
+    input                              gated_release,
     input                              pick_valid,
     input  [4:0]                       pick_bank,
     input  [5:0]                       pick_partid,
@@ -58,7 +60,7 @@ module bwr_select_direction #(
     generate
         for (j = 0; j < ENTRIES; j = j + 1) begin : entry
             wire [3:0] status = cur[4*j +: 4];
-            wire       gated = status[2] | (status[3] & match_prev[j]);
+            wire       gated = (status[2] & ~gated_release) | (status[3] & match_prev[j]);
             wire       ready = valid[j] & ~gated & issue_ok;
             wire       bank_match = pick_valid & (bank[5*j +: 5] == pick_bank);
 

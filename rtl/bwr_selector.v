@@ -14,6 +14,8 @@ module bwr_selector #(
 
     input                                        seq_issue_credit,
     input                                        sw_suppress,
+    input                                        rd_release,
+    input                                        wr_release,
     input  [6:0]                                 drain_high,
     input  [6:0]                                 drain_low,
     input  [6:0]                                 write_entries,
@@ -86,6 +88,7 @@ module bwr_selector #(
         .ENTRIES (READ_ENTRIES)
     ) u_rd_select (
         .issue_ok    (issue_ok),
+        .gated_release (rd_release),
         .pick_valid  (pick_valid),
         .pick_bank   (pick_bank),
         .pick_partid (pick_partid),
@@ -114,6 +117,7 @@ module bwr_selector #(
         .ENTRIES (WRITE_ENTRIES)
     ) u_wr_select (
         .issue_ok    (issue_ok),
+        .gated_release (wr_release),
         .pick_valid  (pick_valid),
         .pick_bank   (pick_bank),
         .pick_partid (pick_partid),

@@ -69,7 +69,9 @@ module bwr_window #(
 
     output reg [6:0]                             read_entries,
     output reg [6:0]                             write_entries,
-    output                                       window_busy
+    output                                       window_busy,
+    output                                       rd_open,
+    output                                       wr_open
 );
 
     // Broadcast decode
@@ -244,5 +246,23 @@ module bwr_window #(
     end
 
     assign window_busy = (read_entries != 7'd0) | (write_entries != 7'd0);
+
+    // Open directions
+    // A direction is open while it holds an entry whose partition is not gated.
+    wire [READ_ENTRIES-1:0]  rd_gated;
+    wire [WRITE_ENTRIES-1:0] wr_gated;
+
+    generate
+        for (n = 0; n < READ_ENTRIES; n = n + 1) begin : rd_gate_bit
+            assign rd_gated[n] = rd_cur[4*n + 2];
+        end
+
+        for (n = 0; n < WRITE_ENTRIES; n = n + 1) begin : wr_gate_bit
+            assign wr_gated[n] = wr_cur[4*n + 2];
+        end
+    endgenerate
+
+    assign rd_open = |(rd_valid & ~rd_gated);
+    assign wr_open = |(wr_valid & ~wr_gated);
 
 endmodule

@@ -143,6 +143,10 @@ module papayo_bwr (
     wire         core_busy;
     wire         ingress_busy;
     wire         window_busy;
+    wire         rd_open;
+    wire         wr_open;
+    wire         rd_release;
+    wire         wr_release;
     wire [5:0]   query_partid;
     wire         query_ahead;
     wire [6:0]   read_entries;
@@ -267,6 +271,10 @@ module papayo_bwr (
         .ps_sw_write_addr       (ps_sw_write_addr),
         .ps_sw_write_stride     (ps_sw_write_stride),
         .window_busy            (window_busy),
+        .rd_open                (rd_open),
+        .wr_open                (wr_open),
+        .rd_release             (rd_release),
+        .wr_release             (wr_release),
         .query_partid           (query_partid),
         .query_ahead            (query_ahead),
         .core_busy              (core_busy),
@@ -342,7 +350,9 @@ module papayo_bwr (
         .wr_order               (wr_order),
         .read_entries           (read_entries),
         .write_entries          (write_entries),
-        .window_busy            (window_busy)
+        .window_busy            (window_busy),
+        .rd_open                (rd_open),
+        .wr_open                (wr_open)
     );
 
     // selector
@@ -355,6 +365,8 @@ module papayo_bwr (
         .rst_n                  (ctrl_reset_n),
         .seq_issue_credit       (seq_issue_credit),
         .sw_suppress            (sw_suppress),
+        .rd_release             (rd_release),
+        .wr_release             (wr_release),
         .drain_high             (drain_high),
         .drain_low              (drain_low),
         .write_entries          (write_entries),
