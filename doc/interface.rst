@@ -339,13 +339,16 @@ direction are eligible in cycle *c* + 1 when all of these hold in cycle *c*:
 * the gated entries of the direction were not eligible in cycle *c* by this rule
 
 A released entry competes by the usual levels and order, and its pick counts for its partition and its monitor like
-any other issue, so its partition stays gated. The pick in cycle *t* frees its slot at edge *t* + 1, so the
-condition no longer holds in cycle *t* + 1 and ready can be high from cycle *t* + 2. Each time a direction fills with
-gated requests, one of them issues and the rest wait until their partition's status lets them issue. A paused
-partition, or one whose maximum was lowered below its count, so exceeds its maximum by one request in a direction
-each time that direction fills. With a mesh that obeys the bit, that takes a limit write that gates requests already
-in the block; a mesh that presents a gated partition's requests while its bit is high refills the direction, and one
-of its requests issues each time.
+any other issue, so its partition stays gated. Only the gated status is lifted: an entry whose partition has one
+issue left still waits in the cycle after a pick of that partition. The pick in cycle *t* frees its slot at edge
+*t* + 1, and the conditions are judged again from there. So a direction keeps releasing until two of its slots are
+free: one request when the fill left one slot free, two when it left none (ready, being a register, lets up to two
+requests in after the second-last slot is taken). Ready can be high from cycle *t* + 2 after the pick in cycle *t*
+that leaves two slots free. The other gated requests wait until their partition's status lets them issue. A paused
+partition, or one whose maximum was lowered below its count, so exceeds its maximum by at most two requests in a
+direction each time that direction fills. With a mesh that obeys the bit, that takes a limit write that gates
+requests already in the block; a mesh that presents a gated partition's requests while its bit is high refills the
+direction, and up to two of them issue each time.
 
 Every partition that is not gated keeps the port: its requests are accepted once a direction has two free slots, and
 they issue by the usual rules.

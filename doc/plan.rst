@@ -520,10 +520,11 @@ requests of partitions paused together can hold every slot that ready gives out,
 request waiting would then keep the port shut for every partition. Ingress therefore watches each direction: when
 fewer than two of its slots are free after an edge, the window holds only entries of gated partitions, and no request
 of that direction is in S1 to S3 or being accepted, it sets that direction's release flag for one cycle. While the
-flag is set, the direction's gated entries are eligible, so one of them issues, counts for its partition, frees its
-slot, and ready rises two cycles after the pick. The flag is never set in two cycles in a row, so a fill of gated
-requests releases exactly one request, and the hard maximum is exceeded by that one request per direction per
-fill. The flag is a register, and the window forms its open signal (an entry whose partition is not gated) from
+flag is set, the direction's gated entries are eligible (the ``one_left`` rule still applies), so one of them
+issues, counts for its partition and frees its slot. The flag is never set in two cycles in a row, so each pick
+reaches the free count before the flag is judged again, and the direction releases until two slots are free: one
+request, or two when the fill left no slot free. Ready rises two cycles after the last of those picks, and the hard
+maximum is exceeded by at most two requests per direction per fill. The flag is a register, and the window forms its open signal (an entry whose partition is not gated) from
 registered status bits, so the pick loop gains only a mask on an input that is already registered. The exact rule is
 in doc/interface.rst (Release of gated requests).
 

@@ -363,7 +363,7 @@ module bwr_ingress #(
     // slots after this edge, no entry of it whose partition is not gated, and no request of it in S1,
     // S2, S3 or being accepted, its gated entries are eligible in the next cycle. The flag is never
     // high in two cycles in a row, so the pick that it allows reaches the free count before it is set
-    // again, and one gated request issues each time.
+    // again, and gated requests issue one at a time until two slots are free.
     wire rd_coming = (accept && !mesh_req_write)
                      || (s1_valid && !s1_write)
                      || (s2_valid && !s2_write)

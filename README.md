@@ -204,9 +204,11 @@ clock tree, so a user of the constraints needs that file too.
 - The ECO's six swap rounds stalled at -90 ps after the third; no buffering or sizing ECO with rerouting was tried.
 - Clock insertion is 374.3 ps and skew 83.0 ps on release-1.1 (limits 350 and 80 ps, release 1.0 349.6 and 78.0);
   clock slew at TT is 87.8 ps at 128 pins, and the clock trunk leaves M6 and M7 in 669 segments.
-- Writes of several partitions paused at once can still fill the write queue and hold ``mesh_req_ready`` low, when
-  their ``ENTRY_CAP`` plus 3 add up to more than 30 (doc/interface.rst, Throttle). The block guarantees the port
-  only against one such partition and against demoted ones.
+- A direction that fills with gated requests releases one of them (doc/interface.rst, Release of gated
+  requests), so a paused partition, or one whose maximum was lowered below its count, can exceed its hard maximum
+  by up to two requests per direction each time that happens. With a mesh that obeys ``mesh_req_throttle`` it
+  takes limit writes that gate requests already queued. A mesh that ignores the bit of a paused partition gets up
+  to two of its requests issued for every refill.
 - A master that leaves reset before the block's fabric logic (two ``fab_clk`` edges after ``fab_rst_n`` rises) can
   have its first address phase see HREADY high while the slave is still in reset; that transfer is not taken and
   ends with OKAY (doc/interface.rst, Fabric reset alone).
