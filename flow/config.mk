@@ -63,6 +63,12 @@ export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_finish.tcl
 export PLACE_DENSITY                    = 0.62
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
+# Global placement stops at an overflow of 0.15 rather than 0.1. On the
+# netlist of ec87c3c the last timing-driven repair left the overflow stalled
+# near 0.13 while the density penalty grew thirtyfold, and the wire length
+# went from 748,035 to 1,293,391 um in the last 90 iterations, which put
+# setup at -884 ps before legalization (runs/release-1.2.rst).
+export GLOBAL_PLACEMENT_ARGS            = -overflow 0.15
 export POST_GLOBAL_PLACE_TCL            = $(FLOW_SCRIPTS)/post_global_place.tcl
 # Ahead of legalization, AO221 cells whose slack is at least
 # DECOMPOSE_KEEP_SLACK are split into two AO21 cells each (flow/decompose.tcl),
