@@ -58,7 +58,7 @@
       "+test=limits",
       "+test=rowhit",
       "+test=monitor_high,regs +macro_load=u_mon_wr.u_macro,21,FFFFFFD0,250",
-      "+test=credits,reg_reset_ack,mesh_block_pause,mesh_block_soft,fab_reset_ready,drain_read_bound,mesh_pressure_throttle",
+      "+test=credits,reg_reset_ack,mesh_block_pause,mesh_block_soft,fab_reset_ready,drain_read_bound,mesh_pressure_throttle,paused_writes,paused_reads,paused_refill",
       "+test=idle_vnow,stale_last_finish",
       "+test=throttle,ignored_throttle",
       "+test=ctrl_reset,fab_reset,fab_reset_write",

@@ -164,13 +164,13 @@ interface description.
 Faults found in the design
 --------------------------
 
-Six more faults were found after the second review, DR-16 and DR-17 by working cases through the RTL and DR-18 to
-DR-21 by simulating cases through its ports. Each is fixed in the specification and the RTL and covered by a
-directed case of the testbench, which fails on the RTL before the fix for every fault but DR-17 (see its row). The
-cases of DR-18 to DR-21 are in the run ``test=credits,reg_reset_ack,mesh_block_pause,
-mesh_block_soft,fab_reset_ready,drain_read_bound,mesh_pressure_throttle``. On the RTL before the fixes they were
-run with ``+mismatch_limit=1000000``, which lets the run reach every directed check and still fails it at its end
-on any mismatch or port fault.
+Seven more faults were found after the second review, DR-16 and DR-17 by working cases through the RTL and DR-18 to
+DR-22 by simulating cases through its ports. Each is fixed in the specification and the RTL and covered by a directed case of the
+testbench, which fails on the RTL before the fix for every fault but DR-17 (see its row). The cases of DR-18 to
+DR-22 are in the run ``test=credits,reg_reset_ack,mesh_block_pause,mesh_block_soft,fab_reset_ready,
+drain_read_bound,mesh_pressure_throttle,paused_writes,paused_reads,paused_refill``. On the RTL before the fixes
+they were run with ``+mismatch_limit=1000000``, which lets the run reach every directed check and still fails it at
+its end on any mismatch or port fault.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +256,25 @@ on any mismatch or port fault.
        at which neither side is behind. A read that ``vnow`` has passed then goes before writes that are not.
      - directed case drain_read_bound: the three reads issue 9, 11 and 15 cycles after the credits return. Before the
        fix they still wait after 2,000 cycles. The pair_order and vt_order cases check the rank rule in drain mode.
+   * - DR-22
+     - With every register at its reset value and the credits held by eight reads of other partitions, writes of
+       partitions 5 and 7 are presented while their throttle bits are low and fill all 32 write slots. Software then
+       writes MBW_MAX[5] and MBW_MAX[7] with 0x8000_0000. Every write entry is gated, and ``mesh_req_ready`` needs
+       two free write slots, so a read of partition 6 is not accepted while they stay paused. Each entry cap bounds
+       only its own partition's share. Reads of partitions 5, 7, 9 and 11 block the port the same way with 64 reads.
+     - high
+     - A direction with fewer than two free slots after an edge, only entries of gated partitions in the window and
+       no request in S1 to S3 or being accepted makes its gated entries eligible in the next cycle, never in two
+       cycles in a row, and each request so released counts for its partition like any other issue.
+     - directed cases paused_writes and paused_reads: once the credits return, the read of partition 6 is accepted
+       6 cycles after it is presented and issues after 13, against a bound of 14. The fill leaves no slot free, so
+       two paused requests issue, and the other 30 writes (62 reads) stay queued for 500 cycles until MBW_MAX is
+       restored, after which all of them issue within 22 (21) cycles. Before the fix the read is not accepted in
+       5,000 cycles, no paused request issues, and ``mesh_req_ready`` is still low with all 32 writes (64 reads)
+       queued. In directed case paused_refill, a mesh that ignores the bits of paused partitions 5 and 7 refills
+       the write queue 19 times and the read queue 38 times. The 34 write and 66 read releases each take the oldest
+       entry, so every slot of both queues is released, every fill that left no slot free releases two requests
+       and every one that left one releases one, and each request of partition 6 presented between refills is
+       accepted 9 cycles and issues 16 cycles after the refill before it, at its bound. The case fails when write
+       entry 27 is never released, at the 28th write release, and with it the mutation run catches 30 of 30
+       mutants and 20 of 20 in control logic. Before the fix no refill is accepted.

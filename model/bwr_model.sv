@@ -192,6 +192,8 @@ module bwr_model #(
     logic [25:0] vnow;
     logic        drain_mode;
     logic        tie_turn;                  // 1: the write takes the next behind tie
+    logic        release_read;              // gated reads eligible in this cycle
+    logic        release_write;
 
     // accounting
     logic [15:0] period_count;
@@ -371,9 +373,13 @@ module bwr_model #(
         return open_valid[entry_bank[index]] && open_row[entry_bank[index]] == entry_row[index];
     endfunction
 
+    // A release lifts the gate of the partition's status but not the one-left gate, which still
+    // holds the partition to its maximum after a limit write has raised it.
     function automatic logic eligible(input int index);
         logic gated;
-        gated = status_cur[entry_partid[index]][2]
+        logic released;
+        released = (index < READ_ENTRIES) ? release_read : release_write;
+        gated = (status_cur[entry_partid[index]][2] && !released)
               || (status_cur[entry_partid[index]][3] && entry_match_prev[index]);
         return entry_valid[index] && !gated
             && !(pick_valid && entry_bank[index] == pick_bank)
@@ -430,6 +436,10 @@ module bwr_model #(
         int          free_read;
         int          free_write;
         logic        pressure;
+        logic        read_open;
+        logic        write_open;
+        logic        read_arriving;
+        logic        write_arriving;
         int          valid_read;
         int          valid_write;
         logic        read_found;
@@ -510,6 +520,8 @@ module bwr_model #(
             vnow_full <= 64'd0;
             drain_mode <= 1'b0;
             tie_turn <= 1'b0;
+            release_read <= 1'b0;
+            release_write <= 1'b0;
             period_count <= 16'd0;
             period_log2 <= 5'd16;
             acct_valid <= 1'b0;
@@ -696,6 +708,27 @@ module bwr_model #(
 
             // ingress
             ready_q <= init_done && !sw_block && free_read >= 2 && free_write >= 2;
+
+            // release of gated requests
+            // A direction that is short of slots and holds only gated entries opens them for the next cycle,
+            // never in two cycles running, so that the mesh port cannot stay shut.
+            read_open = 1'b0;
+            write_open = 1'b0;
+            for (i = 0; i < ENTRIES; i++) begin
+                if (entry_valid[i] && !status_cur[entry_partid[i]][2]) begin
+                    if (i < READ_ENTRIES)
+                        read_open = 1'b1;
+                    else
+                        write_open = 1'b1;
+                end
+            end
+            read_arriving = (s1_valid && !s1_write) || (s2_valid && s2_index < READ_ENTRIES)
+                         || (s3_valid && s3_index < READ_ENTRIES) || (mesh_req_valid && mesh_req_ready && !mesh_req_write);
+            write_arriving = (s1_valid && s1_write) || (s2_valid && s2_index >= READ_ENTRIES)
+                          || (s3_valid && s3_index >= READ_ENTRIES) || (mesh_req_valid && mesh_req_ready && mesh_req_write);
+            release_read <= !release_read && free_read < 2 && !read_open && !read_arriving;
+            release_write <= !release_write && free_write < 2 && !write_open && !write_arriving;
+
             s1_valid <= mesh_req_valid && mesh_req_ready;
             s1_bank <= mesh_req_bank;
             s1_row <= mesh_req_row;

@@ -4,6 +4,8 @@
 module papayo_bwr_tb;
 
   localparam int ISSUE_CREDITS = 8;
+  localparam int READ_ENTRIES = 64;
+  localparam int WRITE_ENTRIES = 32;
   localparam int EMPTY_LATENCY = 7;
   localparam int TAGS = 1024;
   localparam int NO_BOUND = 1 << 30;
@@ -709,7 +711,10 @@ module papayo_bwr_tb;
 
     if (period_valid && period_index >= 0) begin
       period_count[seen.partid]++;
-      if (period_count[seen.partid] > period_bound[seen.partid])
+      // A direction that holds only gated requests releases one or two of them, which can pass a hard maximum.
+      // Its pick needed all but one slot of the direction taken, and those requests are still queued here.
+      if (period_count[seen.partid] > period_bound[seen.partid]
+          && queued(seen.write) + 1 < (seen.write ? WRITE_ENTRIES : READ_ENTRIES) - 1)
         fail($sformatf("partition %0d issued %0d times in period %0d against a hard maximum of %0d",
                        seen.partid, period_count[seen.partid], period_index, period_bound[seen.partid]));
     end
@@ -4449,6 +4454,325 @@ module papayo_bwr_tb;
     finish_run(4000);
   endtask
 
+  // Partitions paused together with their requests queued fill one direction, which then holds only gated
+  // requests, and the port must open again for the others. With the credits back from cycle r the first
+  // release is picked in r + 2 or r + 3, since the flag is set in every other cycle, and a second one two
+  // cycles later if the fill left no slot free. The port opens two cycles after the last release, so the
+  // read of partition 6 presented in r + 1 is accepted by r + 7 and issues by r + 15.
+  localparam int RELEASE_BOUND = 14;
+  localparam int RELEASE_SETTLE = 500;
+  localparam int RESTORE_BOUND = 400;
+
+  function automatic int paused_issues(input logic [63:0] paused, input bit write);
+    int count;
+    count = 0;
+    for (int p = 0; p < 64; p++)
+      if (paused[p])
+        count += issued_count[write][p];
+    return count;
+  endfunction
+
+  function automatic string partition_list(input logic [63:0] partitions);
+    string list;
+    list = "";
+    for (int p = 0; p < 64; p++)
+      if (partitions[p])
+        list = (list == "") ? $sformatf("%0d", p) : $sformatf("%s, %0d", list, p);
+    return list;
+  endfunction
+
+  task automatic run_paused_fill(input string name, input bit write, input logic [63:0] paused);
+    int    tag;
+    int    at;
+    int    present_at;
+    int    entries;
+    int    held;
+    int    free_left;
+    int    expected;
+    int    released;
+    int    issues_before;
+    int    waited;
+    bit    taken;
+    bit    issued;
+    string kind;
+
+    start_up();
+    kind = direction_name(write);
+    entries = write ? WRITE_ENTRIES : READ_ENTRIES;
+    spend_credits();
+
+    // fill while the bits are low
+    mesh_banks = 32'h0000_FF00;
+    traffic(paused, 100, write ? 100 : 0);
+    wait_accepts_stop();
+    mesh_random = 1'b0;
+    mesh_have = 1'b0;
+    held = queued(write);
+    free_left = entries - held;
+    directed(free_left < 2,
+             $sformatf("%s: partitions %s fill the %s queue with %0d requests while their bits are low, %0d of %0d slots left free",
+                       name, partition_list(paused), kind, held, free_left, entries));
+
+    // pause them all, then credits back and one read of partition 6
+    for (int p = 0; p < 64; p++)
+      if (paused[p])
+        write_max(p, 32'h8000_0000);
+    issues_before = paused_issues(paused, write);
+    credit_hold = 1'b0;
+    release_credits(credits_held);
+    present_at = cycle + 1;
+    schedule_request(present_at, 6, 20, row_of(20, 0), 1'b0);
+    await_accept(tag, at, 5000, taken);
+    issued = 1'b0;
+    if (taken)
+      await_issue(tag, 1000, issued);
+    directed(issued && tag_issue_cycle[tag] - present_at <= RELEASE_BOUND,
+             $sformatf("%s: with the %s queue full of paused requests, a read of partition 6 is accepted and issues within %0d cycles (%s)",
+                       name, kind, RELEASE_BOUND, !taken ? "not accepted in 5,000 cycles" : !issued ? "accepted, not issued in 1,000 cycles" :
+                       $sformatf("accepted after %0d, issued after %0d", at - present_at, tag_issue_cycle[tag] - present_at)));
+
+    // Each release frees one slot, and releases go on while fewer than two are free, so a fill that
+    // left one slot free releases one request and a fill that left none releases two.
+    ctrl_cycles(RELEASE_SETTLE);
+    released = paused_issues(paused, write) - issues_before;
+    expected = 2 - free_left;
+    directed(released == expected,
+             $sformatf("%s: %0d paused %ss issue before the restore, expected %0d for a fill that left %0d slots free",
+                       name, released, kind, expected, free_left));
+    directed(queued(write) == held - released && dut_mesh_req_ready,
+             $sformatf("%s: the other %0d paused %ss stay queued %0d cycles later (%0d queued) and mesh_req_ready is %0d",
+                       name, held - released, kind, RELEASE_SETTLE, queued(write), dut_mesh_req_ready));
+
+    // restore
+    for (int p = 0; p < 64; p++)
+      if (paused[p])
+        write_max(p, 32'h0000_FFFF);
+    waited = 0;
+    while (queued(write) != 0 && waited < RESTORE_BOUND) begin
+      @(posedge ctrl_clk);
+      waited++;
+    end
+    directed(queued(write) == 0,
+             $sformatf("%s: once MBW_MAX is restored, every queued %s issues within %0d cycles (%0d left after %0d)",
+                       name, kind, RESTORE_BOUND, queued(write), waited));
+    end_directed(name);
+    finish_run(4000);
+  endtask
+
+  // A mesh that ignores the throttle bits refills a direction full of paused requests as soon as the
+  // releases open the port, so each release is followed by a refill and the next release. Requests of one
+  // partition and level issue in acceptance order, so every release takes the oldest paused entry. The
+  // first fill leaves no slot free and so puts one entry in every slot, and once all of its entries have
+  // been released, every slot of the direction has been released once. Every third refill puts a request
+  // of partition 6 in the other direction ahead of a single paused request, which leaves one slot free.
+  // Partition 6 uses a bank that no paused request uses, because a pick masks its bank for the next pick
+  // and could otherwise move a release off the oldest entry.
+  // With the last accept of a refill of two in cycle x, that refill reaches the window in x + 4, the
+  // releases are picked in x + 5 and x + 7, and ready is high from x + 9. Partition 6's request, presented
+  // from x + 3, is accepted in x + 9 and issues in x + 16.
+  localparam int UNPAUSED_PARTITION = 6;
+  localparam int UNPAUSED_BANK = 20;
+  localparam int REFILL_OTHER_EVERY = 3;
+  localparam int REFILL_ACCEPT_BOUND = 9;
+  localparam int REFILL_ISSUE_BOUND = 16;
+  localparam int REFILL_WAIT = 100;
+  localparam int REFILL_SETTLE = 40;
+
+  function automatic bit all_issued(input int tags [$]);
+    foreach (tags[i])
+      if (tag_issue_cycle[tags[i]] < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic refill_walk(input string name, input bit write, input int partition);
+    string kind;
+    string other_kind;
+    string report;
+    int    entries;
+    int    tag;
+    int    at;
+    int    start;
+    int    bank;
+    int    round;
+    int    end_cycle;
+    int    first_tags [$];
+    int    paused_tags [$];
+    int    fill_last [$];
+    int    other_tags [$];
+    int    other_after [$];
+    int    released;
+    int    kept;
+    int    free_left;
+    int    expected;
+    int    count;
+    int    misses;
+    int    full_fills;
+    int    single_fills;
+    int    late_accept;
+    int    late_issue;
+    int    out_of_order;
+    int    waited;
+    bit    other;
+    bit    taken;
+
+    kind = direction_name(write);
+    other_kind = direction_name(!write);
+    entries = write ? WRITE_ENTRIES : READ_ENTRIES;
+    write_max(partition, 32'h8000_0000);
+    ctrl_cycles(10);
+
+    // first fill
+    bank = 0;
+    for (int i = 0; i < entries; i++) begin
+      schedule_request(cycle + 1, partition, bank, row_of(5'(bank), 0), write);
+      bank = (bank + 1) % 16;
+    end
+    for (int i = 0; i < entries; i++) begin
+      wait_accepted(tag, at, 200);
+      first_tags.push_back(tag);
+      paused_tags.push_back(tag);
+    end
+    fill_last.push_back(at);
+    directed(queued(write) == entries,
+             $sformatf("%s: %0d paused %ss of partition %0d are accepted with the bit high and leave no %s slot free (%0d queued)",
+                       name, entries, kind, partition, kind, queued(write)));
+
+    // refills
+    round = 0;
+    taken = 1'b1;
+    while (!all_issued(first_tags) && round < 2 * entries) begin
+      other = round % REFILL_OTHER_EVERY == REFILL_OTHER_EVERY - 1;
+      start = cycle + 3;
+      if (other)
+        schedule_request(start, UNPAUSED_PARTITION, UNPAUSED_BANK, row_of(UNPAUSED_BANK, 0), !write);
+      for (int i = 0; i < (other ? 1 : 2); i++) begin
+        schedule_request(start, partition, bank, row_of(5'(bank), 0), write);
+        bank = (bank + 1) % 16;
+      end
+      for (int i = 0; i < 2 && taken; i++) begin
+        await_accept(tag, at, REFILL_WAIT, taken);
+        if (!taken)
+          break;
+        if (int'(tag_request[tag].partid) == UNPAUSED_PARTITION) begin
+          other_tags.push_back(tag);
+          other_after.push_back(fill_last[$]);
+        end else begin
+          paused_tags.push_back(tag);
+        end
+      end
+      if (!taken) begin
+        // the requests not taken go back upstream
+        script_queue.delete();
+        script_at.delete();
+        mesh_have = 1'b0;
+        break;
+      end
+      fill_last.push_back(at);
+      round++;
+    end
+    directed(taken && all_issued(first_tags),
+             $sformatf("%s: refills go on until all %0d %ss of the first fill are released (%0d refills%s)", name, entries, kind,
+                       round, taken ? "" : $sformatf(", the last not accepted in %0d cycles", REFILL_WAIT)));
+    ctrl_cycles(REFILL_SETTLE);
+    end_cycle = cycle - 3;
+
+    // Releases that follow a fill are picked after its last accept and by the last accept of the next
+    // one, which cannot reach the window before that.
+    misses = 0;
+    full_fills = 0;
+    single_fills = 0;
+    report = "";
+    foreach (fill_last[n]) begin
+      kept = 0;
+      count = 0;
+      foreach (paused_tags[i]) begin
+        tag = paused_tags[i];
+        if (tag_accept_cycle[tag] <= fill_last[n] && (tag_issue_cycle[tag] < 0 || tag_issue_cycle[tag] - 3 > fill_last[n]))
+          kept++;
+        if (tag_issue_cycle[tag] >= 0 && tag_issue_cycle[tag] - 3 > fill_last[n]
+            && tag_issue_cycle[tag] - 3 <= ((n + 1 < fill_last.size()) ? fill_last[n + 1] : end_cycle))
+          count++;
+      end
+      free_left = entries - kept;
+      expected = max_of(0, 2 - free_left);
+      if (count != expected) begin
+        misses++;
+        if (report == "")
+          report = $sformatf(", first after the fill ending in cycle %0d, which left %0d free and released %0d",
+                             fill_last[n], free_left, count);
+      end else if (free_left == 0) begin
+        full_fills++;
+      end else if (free_left == 1) begin
+        single_fills++;
+      end
+    end
+    directed(misses == 0 && full_fills > 0 && single_fills > 0,
+             $sformatf("%s: after each of %0d %s fills the releases match the slots left free, two after %0d fills that left none and one after %0d that left one (%0d differ%s)",
+                       name, fill_last.size(), kind, full_fills, single_fills, misses, report));
+
+    // release order
+    // A release counts as out of order when an older paused request had not been released before it.
+    released = 0;
+    out_of_order = 0;
+    foreach (paused_tags[i]) begin
+      tag = paused_tags[i];
+      if (tag_issue_cycle[tag] < 0)
+        continue;
+      released++;
+      foreach (paused_tags[j])
+        if (tag_accept_cycle[paused_tags[j]] < tag_accept_cycle[tag]
+            && (tag_issue_cycle[paused_tags[j]] < 0 || tag_issue_cycle[paused_tags[j]] > tag_issue_cycle[tag])) begin
+          out_of_order++;
+          break;
+        end
+    end
+    directed(out_of_order == 0 && all_issued(first_tags),
+             $sformatf("%s: %0d releases take the paused %ss oldest first and include all %0d of the first fill, so each of %s slots 0 to %0d is released at least once (%0d out of order)",
+                       name, released, kind, entries, kind, entries - 1, out_of_order));
+
+    // partition 6 between refills
+    late_accept = 0;
+    late_issue = 0;
+    count = 0;
+    foreach (other_tags[i]) begin
+      tag = other_tags[i];
+      if (tag_accept_cycle[tag] - other_after[i] > REFILL_ACCEPT_BOUND
+          || tag_issue_cycle[tag] < 0 || tag_issue_cycle[tag] - other_after[i] > REFILL_ISSUE_BOUND)
+        count++;
+      late_accept = max_of(late_accept, tag_accept_cycle[tag] - other_after[i]);
+      late_issue = max_of(late_issue, (tag_issue_cycle[tag] < 0) ? NO_BOUND : tag_issue_cycle[tag] - other_after[i]);
+    end
+    directed(count == 0 && other_tags.size() > 0,
+             $sformatf("%s: %0d %ss of partition %0d, presented after a refill that ends in cycle x, are accepted by x + %0d and issue by x + %0d (latest x + %0d and x + %0d, %0d late)",
+                       name, other_tags.size(), other_kind, UNPAUSED_PARTITION, REFILL_ACCEPT_BOUND, REFILL_ISSUE_BOUND,
+                       late_accept, late_issue, count));
+
+    // restore
+    write_max(partition, 32'h0000_FFFF);
+    waited = 0;
+    while (queued(write) != 0 && waited < RESTORE_BOUND) begin
+      @(posedge ctrl_clk);
+      waited++;
+    end
+    directed(queued(write) == 0,
+             $sformatf("%s: once MBW_MAX[%0d] is restored, its queued %ss issue within %0d cycles (%0d left after %0d)",
+                       name, partition, kind, RESTORE_BOUND, queued(write), waited));
+  endtask
+
+  task automatic run_paused_refill();
+    start_up();
+
+    // entry caps overrun on purpose
+    cap_watch = (64'h1 << 5) | (64'h1 << 7);
+    mesh_ignore_throttle = 1'b1;
+    refill_walk("paused_refill", 1'b1, 5);
+    refill_walk("paused_refill", 1'b0, 7);
+    mesh_ignore_throttle = 1'b0;
+    end_directed("paused_refill");
+    finish_run(4000);
+  endtask
+
   // watchdog, restarted by every case
   initial begin
     int  watchdog_us;
@@ -4470,7 +4794,8 @@ module papayo_bwr_tb;
       "workload", "limits", "rowhit", "regs", "credits", "idle_vnow", "throttle", "ctrl_reset", "fab_reset",
       "random", "vt_order", "gated_fill", "period_change", "waw", "pair_order", "stale_last_finish",
       "fab_reset_write", "monitor_high", "reg_reset_ack", "mesh_block_pause", "mesh_block_soft", "fab_reset_ready",
-      "drain_read_bound", "mesh_pressure_throttle", "ignored_throttle", "below_min_order":
+      "drain_read_bound", "mesh_pressure_throttle", "ignored_throttle", "below_min_order", "paused_writes",
+      "paused_reads", "paused_refill":
         return 1'b1;
       default:
         return 1'b0;
@@ -4505,6 +4830,9 @@ module papayo_bwr_tb;
       "mesh_pressure_throttle": run_mesh_pressure_throttle();
       "ignored_throttle": run_ignored_throttle();
       "below_min_order": run_below_min_order();
+      "paused_writes": run_paused_fill("paused_writes", 1'b1, (64'h1 << 5) | (64'h1 << 7));
+      "paused_reads": run_paused_fill("paused_reads", 1'b0, (64'h1 << 5) | (64'h1 << 7) | (64'h1 << 9) | (64'h1 << 11));
+      "paused_refill": run_paused_refill();
     endcase
   endtask
 
