@@ -317,3 +317,23 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - router: 0 markers after 14 passes (1 h 13 min, 42.5 GB); sign-off DRC, LVS and routing pass
      - 14,896
      - release-1.1.rst
+   * - release-1.2-a
+     - ec87c3c (RTL of DR-22), clean clone with the locked limits beside it
+     - clock tree; stopped in the global route
+     - -884.5 at placement, -374.4 after the tree
+     - -290.5 (after the tree)
+     - +7.5 (after the tree)
+     - \-
+     - \-
+     - \-
+     - release-1.2.rst
+   * - release-1.2
+     - bd6f2ce (global placement stops at an overflow of 0.15), clean clone with the locked limits beside it
+     - sign-off, own checks, views (``make signoff`` 3 h 48 min)
+     - -1.3 by sign-off; -29.6 global routes, -91.1 extracted before the ECO
+     - -0.002
+     - +3.2 (FF)
+     - 0 (after ten extra iterations)
+     - router: 0 markers after 14 passes (1 h 23 min, 42.4 GB); sign-off DRC, LVS and routing pass
+     - 15,039
+     - release-1.2.rst

@@ -5,16 +5,16 @@ papayo_bwr,bench_empty_latency_cycles,7
 papayo_bwr,bench_issue_gbps,51.2
 papayo_bwr,bench_window_end_ns,13309.4
 papayo_bwr,bench_window_start_ns,3309.4
-papayo_bwr,cell_area_um2,14895.9
+papayo_bwr,cell_area_um2,15039.3
 papayo_bwr,core_area_um2,30456.1
 papayo_bwr,die_area_um2,32026.5
 papayo_bwr,excepted_endpoints,336
 papayo_bwr,exceptions,14
-papayo_bwr,hold_slack_ns,0.003951
+papayo_bwr,hold_slack_ns,0.003214
 papayo_bwr,max_delays_ns,1.25
 papayo_bwr,period_ns,1.25
-papayo_bwr,power_mw,75.9584
-papayo_bwr,setup_slack_ns,-0.092983
-papayo_bwr,synth_cells,100082
-papayo_bwr,timed_endpoints,58509
-papayo_bwr,wire_length_um,1.09309e+06
+papayo_bwr,power_mw,75.9432
+papayo_bwr,setup_slack_ns,-0.001268
+papayo_bwr,synth_cells,101010
+papayo_bwr,timed_endpoints,58491
+papayo_bwr,wire_length_um,1.14356e+06

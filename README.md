@@ -11,61 +11,67 @@ port on the 250 MHz fabric clock. The block is built flat in ASAP7 at 800 MHz wi
 The specification is doc/plan.rst (design, derivations, floorplan and clocking) and doc/interface.rst (ports,
 registers, timing, resets, ordering). doc/design_review.rst answers the review findings.
 
-![Placement by unit, 226.4 x 141.5 um, release-1.1 run](runs/release-1.1-units.png)
+![Placement by unit, 226.4 x 141.5 um, release-1.2 run](runs/release-1.2-units.png)
 
-The picture is the global-route database of run release-1.1 (commit e59078b, runs/release-1.1.rst), drawn by
+The picture is the global-route database of run release-1.2 (commit bd6f2ce, runs/release-1.2.rst), drawn by
 scripts/unit_cells.tcl and scripts/unit_picture.py: window blue, accounting green, ingress orange, register
 control purple, selector red, macros dark grey (four in the northeast corner, four in the southeast), ports black
 on the north, south and west edges, and the ctrl_clk trunk from the southwest corner in red. The routed layout of
-the same run is runs/release-1.1-route.png.
+the same run is runs/release-1.2-route.png.
 
-## Release 1.1
+## Release 1.2
 
-The design is **not signed off**. Release 1.1 is run release-1.1 (runs/release-1.1.rst): a clean clone of commit
-e59078b, with the locked limits beside it, ran `make signoff` and then `make views` and `make check-views`. The
-commit holds the RTL fixes of DR-18 to DR-21 (doc/design_review.rst) and six ECO setup rounds. `make signoff` took
-3 h 51 min (42.5 GB peak in the detailed route), and its sign-off run ended:
+The design is **not signed off**. Release 1.2 is run release-1.2 (runs/release-1.2.rst): a clean clone of commit
+bd6f2ce, with the locked limits beside it, ran `make signoff` and then `make views` and `make check-views`. The
+commit holds the RTL of ec87c3c, which releases gated requests when partitions paused together fill a direction
+(DR-22, doc/design_review.rst), and a global placement that stops at an overflow of 0.15. `make signoff` took
+3 h 48 min (42.4 GB peak in the detailed route), and its sign-off run ended:
 
     SIGNOFF OPEN papayo_bwr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The target itself failed, since the own clock checks and the clock-layer rule fail (below). Commits after e59078b
-change the testbench and its run list, documents, open items and run records only; their function checks ran on their own (`signoff run --only
-lock,design,bench,mutants,coverage` at d67ce1a: 5 of 5 pass, every mutant caught). `make check-views` passed all 10
-items on the run's views (every port within 1.0 ps at SS, TT and FF).
+The target itself failed (exit status 2), since the own clock-layer rule fails. Every other own check passed,
+including ctrl_clk insertion and skew. Setup at SS misses by 1.3 ps at 2 endpoints in the pick loop, after six ECO
+swap rounds that gained in every round. Signal slew misses at 342 pins (SS) and clock slew at 53 pins (TT). Later
+commits change the testbench (the three cases of DR-22), documents and run records only. Their function checks ran
+on their own at a1f32c3 (`signoff run --only lock,design,bench,mutants,coverage`: 5 of 5 pass, every mutant
+caught). `make check-views` passed all 10 items on the run's views, every port within 1.2 ps at SS, TT and FF.
 
-This run closed worse than release 1.0, whose netlist lacked the fixes; whether the fixes themselves or the
-placement that followed them cost the timing was not separated. Setup at SS misses by 93.0 ps against 25.6 ps. The global
-route fought overflow through all its extra iterations and read -128.5 ps against -33.0 ps, and the ECO's swaps
-stalled at -90 ps after three rounds. The clock insertion grew to 374.3 ps over the new placement, and slew
-worsened. What was not traced is in Known weaknesses. Closed: hold, DRC, LVS, routing, static drop, reserved
-tracks, padding, scan shift, the reset check, the lock, throughput and latency.
+The first layout of ec87c3c was stopped after its clock tree at -374.4 ps. Its global placement had diverged in
+its last phase, and bd6f2ce stops placement before that point (runs/release-1.2.rst).
 
-| Target (the specification's) | Limit | Release 1.1 | Run, commit |
+| Target (the specification's) | Limit | Release 1.2 | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -93.0 ps by sign-off (48 of 29,100 endpoints, TNS -2.39 ns), pick loop; -128.5 ps on the global routes | release-1.1, e59078b |
-| Hold, 10 ps uncertainty | WNS >= 0 | +4.0 ps at FF, +10.9 ps at TT, +20.9 ps at SS (func and shift) | release-1.1, e59078b |
-| Signal slew | 0.32 ns | 436 pins over at SS (326 TT, 344 FF), worst 0.443 ns | release-1.1, e59078b |
-| Clock slew at TT | 60 ps | 87.8 ps, 128 of 13,974 clock pins over | release-1.1, e59078b |
-| Port budgets | constrained | sdc, constrained and exceptions pass; port registers within 22.5 ps of the mean arrival | release-1.1, e59078b |
-| ctrl_clk insertion / skew at SS | 350 ps / 80 ps | flops 374.3 ps, skew 83.0 ps; macros 369.7 ps, register skew 83.0 ps (all fail, scripts/clock_report.tcl) | release-1.1, e59078b |
-| SLVT share | at most 35% | 20.0% | release-1.1, e59078b |
-| Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD at u_desc_rd0, 1.37% VSS at u_desc_wr0 (estimate near the macros) | release-1.1, e59078b |
-| Power (TT, workload window) | reported | 76.0 mW (macros 47.6 mW, estimate) | release-1.1, e59078b |
-| Outline | at most 32,027 um2 | 226.368 x 141.480 um = 32,027 um2 | release-1.1, e59078b |
-| Starting utilization | 52% | 51.7% at placement | release-1.1, e59078b |
-| Accept and issue throughput | 51.2 GB/s | 51.2 and 51.2 GB/s on the testbench's workload: partitions 0 to 7, all 32 banks, four rows a bank, a request every cycle with 40% writes, credits back within two cycles | release-1.1, e59078b |
-| Latency from an empty window | 7 cycles | 7 cycles | release-1.1, e59078b |
-| Size | about 50,000 cells | 100,082 synthesized (the plan corrects its size to about 100,000 at 96 entries) | release-1.1, e59078b |
-| Routing | no overflow, no violation | 1 overflow on M4 on the global routes; 0 router markers after 14 passes; sign-off routing passes | release-1.1, e59078b |
-| DRC and LVS | no error beyond a stock block's | pass | release-1.1, e59078b |
-| Rule report: clock trunk, padding, reserved tracks | 0, 0, 0 | 669, 0, 0 | release-1.1, e59078b |
-| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; reset check passes on the RTL and 6_final.v | release-1.1, e59078b |
-| Testbench, coverage, mutants | pass; 90%; 85% and 70% | bench 16 of 16, gate-level 24 of 24 (release-1.1); at d67ce1a bench 16 of 16, 98.7% lines and 98.1% branches, mutants 30 of 30 and 20 of 20 | release-1.1, e59078b; d67ce1a |
-| Views | usable | check-views 10 of 10 | release-1.1, e59078b |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -1.3 ps by sign-off (2 of 29,091 endpoints, TNS -2.2 ps), pick loop; -29.6 ps on the global routes, -91.1 ps extracted before the ECO | release-1.2, ec87c3c/bd6f2ce |
+| Hold, 10 ps uncertainty | WNS >= 0 | +3.2 ps at FF, +11.5 ps at TT, +20.0 ps at SS (func and shift) | release-1.2, ec87c3c/bd6f2ce |
+| Signal slew | 0.32 ns | 342 pins over at SS (137 TT, 103 FF), worst 0.470 ns | release-1.2, ec87c3c/bd6f2ce |
+| Clock slew at TT | 60 ps | 78.6 ps, 53 of 13,976 clock pins over | release-1.2, ec87c3c/bd6f2ce |
+| Port budgets | constrained | sdc, constrained and exceptions pass; port registers within 23.6 ps of the mean arrival | release-1.2, ec87c3c/bd6f2ce |
+| ctrl_clk insertion / skew at SS | 350 ps / 80 ps | flops 344.2 ps, skew 73.0 ps; macros 347.5 ps, register skew 76.2 ps (all pass, scripts/clock_report.tcl) | release-1.2, ec87c3c/bd6f2ce |
+| SLVT share | at most 35% | 15.2% | release-1.2, ec87c3c/bd6f2ce |
+| Static IR drop per rail, 1.5 mW per macro | 3% | 1.03% VDD at u_desc_rd0, 1.37% VSS at u_desc_wr0 (estimate near the macros) | release-1.2, ec87c3c/bd6f2ce |
+| Power (TT, workload window) | reported | 75.9 mW (macros 47.5 mW, estimate) | release-1.2, ec87c3c/bd6f2ce |
+| Outline | at most 32,027 um2 | 226.368 x 141.480 um = 32,027 um2 | release-1.2, ec87c3c/bd6f2ce |
+| Starting utilization | 52% | 52.4% at placement | release-1.2, ec87c3c/bd6f2ce |
+| Accept and issue throughput | 51.2 GB/s | 51.2 and 51.2 GB/s on the testbench's workload: partitions 0 to 7, all 32 banks, four rows a bank, a request every cycle with 40% writes, credits back within two cycles | release-1.2, ec87c3c/bd6f2ce; a1f32c3 |
+| Latency from an empty window | 7 cycles | 7 cycles | release-1.2, ec87c3c/bd6f2ce; a1f32c3 |
+| Size | about 50,000 cells | 101,010 synthesized (the plan corrects its size to about 100,000 at 96 entries) | release-1.2, ec87c3c/bd6f2ce |
+| Routing | no overflow, no violation | 0 overflow on the global routes after ten extra iterations; 0 router markers after 14 passes; sign-off routing passes | release-1.2, ec87c3c/bd6f2ce |
+| DRC and LVS | no error beyond a stock block's | pass | release-1.2, ec87c3c/bd6f2ce |
+| Rule report: clock trunk, padding, reserved tracks | 0, 0, 0 | 616, 0, 0 | release-1.2, ec87c3c/bd6f2ce |
+| Scan shift, four-state reset | every chain; no unknown control output | all 17 chains shift on 6_final.odb; reset check passes on the RTL and 6_final.v | release-1.2, ec87c3c/bd6f2ce |
+| Testbench, coverage, mutants | pass; 90%; 85% and 70% | bench 16 of 16, gate-level 24 of 24 (release-1.2); at a1f32c3 bench 16 of 16, 98.7% lines and 98.1% branches, mutants 30 of 30 and 20 of 20 | release-1.2, ec87c3c/bd6f2ce; a1f32c3 |
+| Views | usable | check-views 10 of 10 | release-1.2, ec87c3c/bd6f2ce |
 
 Figures near the macros rest on the fakeregfiles' typical-only Liberty and are estimates.
 
 ## Earlier runs
+
+Release 1.1 (runs/release-1.1.rst) was a clean clone of e59078b, the RTL of DR-18 to DR-21 with six ECO setup
+rounds. It ended `SIGNOFF OPEN` with 25 passed: setup -93.0 ps at SS (48 endpoints, TNS -2.39 ns; -128.5 ps on the
+global routes, which kept one overflow after ten extra iterations), hold +4.0 ps at FF, signal slew at 436 pins
+(SS), clock slew 87.8 ps at 128 pins, flop insertion 374.3 ps and skew 83.0 ps, macro insertion 369.7 ps (all
+four clock figures fail), 669 clock segments off M6 and M7, 76.0 mW, and 10 of 10 view checks. Its figures are
+worse than release 1.0's in setup, slew, clock slew, insertion and skew. What made them worse was not traced.
 
 Release 1.0 (runs/release.rst) was the same flow with four ECO rounds (c192789) on the RTL of 659c70f, before the
 fixes of DR-18 to DR-21. It ended `SIGNOFF OPEN` with 24 passed (the lock not compared) and setup -25.6 ps at SS
@@ -135,8 +141,9 @@ changed after that freeze for two review findings, each shown by a directed case
 as ahead of ``vnow``, case stale_last_finish) and DR-17 (a fabric reset in the middle of a register access, case
 fab_reset_write). The RTL was frozen again at commit 659c70f, with the outline of 226.368 by 141.48 um, now a locked
 goal (die_area_um2 at most 32,027). From there on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. It changed once since, at e59078b, for four faults shown by simulation
-through the ports (DR-18 to DR-21), each with a directed case that fails on the RTL before it.
+failing test, named in its commit message. It changed twice since, each time for faults shown by simulation
+through the ports, each with a directed case that fails on the RTL before it: at e59078b for DR-18 to DR-21, and at
+ec87c3c for DR-22 (gated requests of partitions paused together held the mesh port shut).
 
 ## Building and testing
 
@@ -196,28 +203,29 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
-- Setup misses by 93.0 ps on release-1.1 (pick loop). Its global route read -128.5 ps where release 1.0's read
-  -33.0 ps. The router left one overflow after all ten extra iterations, and repair_design then inserted 202
-  buffers in 108 nets with incremental routes (47 nets on release 1.0). The first release attempt had a similar
-  repair (98 nets) and the same worst slack of -291.6 ps at repair's start. Incremental routes that detour nets, as
-  measured once on grt-slew, are the likely mechanism, but this run's nets and congestion map were not read.
-- The ECO's six swap rounds stalled at -90 ps after the third; no buffering or sizing ECO with rerouting was tried.
-- Clock insertion is 374.3 ps and skew 83.0 ps on release-1.1 (limits 350 and 80 ps, release 1.0 349.6 and 78.0);
-  clock slew at TT is 87.8 ps at 128 pins, and the clock trunk leaves M6 and M7 in 669 segments.
-- A direction that fills with gated requests releases one of them (doc/interface.rst, Release of gated
+- Setup misses by 1.3 ps on release-1.2 at two endpoints of the pick loop. The ECO's six swap rounds gained in
+  every round (-47.4 to -1.3 ps extracted), and no seventh round or buffering ECO ran in that run.
+- Clock slew at TT is 78.6 ps at 53 pins, signal slew misses at 342 pins at SS (worst 0.470 ns), and the clock
+  trunk leaves M6 and M7 in 616 segments on release-1.2.
+- Global placement is sensitive to small netlist changes. On the first layout of ec87c3c its last phase diverged
+  (wire length up 73% in 90 iterations), and the placement stop at an overflow of 0.15 (bd6f2ce) was set from that
+  one log. Release 1.1's worse setup (-93.0 ps against 1.0's -25.6 ps) was not traced to a cause.
+- A direction that fills with gated requests releases one or two of them (doc/interface.rst, Release of gated
   requests), so a paused partition, or one whose maximum was lowered below its count, can exceed its hard maximum
   by up to two requests per direction each time that happens. With a mesh that obeys ``mesh_req_throttle`` it
   takes limit writes that gate requests already queued. A mesh that ignores the bit of a paused partition gets up
-  to two of its requests issued for every refill.
+  to two of its requests issued for every refill. In the directed case paused_refill the checks of the first fill
+  and of the drain after MBW_MAX is restored were not seen to fail on a bad input, and each walk pauses one
+  partition at a time.
 - A master that leaves reset before the block's fabric logic (two ``fab_clk`` edges after ``fab_rst_n`` rises) can
   have its first address phase see HREADY high while the slave is still in reset; that transfer is not taken and
   ends with OKAY (doc/interface.rst, Fabric reset alone).
 - Why scan_en leaves of at most 32 loads (90e9413) took global-route setup from -33.0 to -160.2 ps was not traced;
   the change was reverted. The slew step of 4df3b70 detoured nets in its incremental global routes (-126.4 ps) and
   was reverted.
-- A whole flow barely fits a session: `make signoff` from a clean checkout took 3 h 51 min on release-1.1
-  (detailed route 1 h 13 min at 42.5 GB of the machine's 48, ECO about 30 minutes, sign-off 37 minutes), and
-  `make views` with `make check-views` another 12 minutes.
+- A whole flow barely fits a session: `make signoff` from a clean checkout took 3 h 48 min on release-1.2
+  (detailed route 1 h 23 min at 42.4 GB of the machine's 48, ECO about 38 minutes, sign-off 33 minutes), and
+  `make views` with `make check-views` another 9.5 minutes.
 - The ECO swaps threshold voltages only, and the long nets behind SLVT placement buffers that break the slew limit
   need buffering, which the ECO does not do without rerouting. Router markers left by its hold step are routed
   once more and otherwise withdraw the hold step (flow/eco.tcl); that path has not been exercised, since no hold
