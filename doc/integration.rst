@@ -9,12 +9,12 @@ which enters at the southwest corner from the PHY's clock spine, and the AHB-Lit
 which is asynchronous to it. What is seen at the ports cycle by cycle is specified in doc/interface.rst, and the
 floorplan and clocking are derived in doc/plan.rst.
 
-The block is not signed off. Every layout figure here comes from run release-1.1 (runs/release-1.1.rst): ``make
-signoff`` and ``make views`` from a clean checkout of commit e59078b at the pinned thread counts, unless another run
+The block is not signed off. Every layout figure here comes from run release-1.2 (runs/release-1.2.rst): ``make
+signoff`` and ``make views`` from a clean checkout of commit bd6f2ce at the pinned thread counts, unless another run
 is named. Its whole sign-off run ended in ``SIGNOFF OPEN`` (setup, clock slew and signal slew open), and
 signoff/pending lists every miss with its figure.
 
-``make views`` writes the hand-off views into build/views from release-1.1's final database: GDS, LEF
+``make views`` writes the hand-off views into build/views from release-1.2's final database: GDS, LEF
 abstract, netlists with and without supply pins, SPEF, a late and an early Liberty timing model for each of the
 slow, typical and fast corners (each corner in a session of its own), and the SDC of both modes. The kit has no
 GDS for the fakeregfile macros, so their cells are empty in the block's GDS, and every timing figure that passes
@@ -35,7 +35,7 @@ The input setup and hold arcs are the same in both files, since the writer alrea
 Neither model carries derates, so the top applies its own.
 
 ``make check-views`` compares each pair of models with the routed block at the ports and allows 5 ps. On
-release-1.1's views every port agrees within 1.0 ps at SS, TT and FF, since the output ports are buffered at their
+release-1.2's views every port agrees within 1.2 ps at SS, TT and FF, since the output ports are buffered at their
 pins. On route-s3-full's views, before that buffering, ``mesh_req_ready`` came out about 10 ps short in both models,
 because its driver stood 116 um from its pin and the model's table over load follows the driver's own cell delay
 only.
@@ -47,7 +47,7 @@ Signal pins
 Pins are placed by flow/floorplan.tcl on tracks, in the same place in every run. North and south pins are on M5,
 on tracks that are not reserved (see Layers and tracks), and west pins are on M4. Each pin is a 24 nm wide and
 200 nm deep rectangle at the die edge. Positions are the pin centers in um from the die origin at the southwest
-corner, along x on the north and south edges and along y on the west edge. They were read from release-1.1's
+corner, along x on the north and south edges and along y on the west edge. They were read from release-1.2's
 LEF abstract with scripts/pin_table.py.
 
 .. list-table:: North edge, M5, 112 pins at a pitch of 1.34 to 1.44 um, bit 0 at the west end
@@ -250,7 +250,7 @@ and the pairs centered on the core.
    * - Connection
      - Each strap is a pin of its net along its whole length. The chip's grid lands on them from above.
 
-These positions were read from release-1.1's LEF abstract with scripts/pin_table.py.
+These positions were read from release-1.2's LEF abstract with scripts/pin_table.py.
 
 Inside the block, horizontal M8 straps 0.8 um wide run in VSS and VDD pairs every 5 um, and vertical M7 and M5
 straps every 2.688 um join them to the M1 and M2 rails and to every macro's M4 supply pins. Extra M5 and M7 straps
@@ -264,7 +264,7 @@ Clocks
 (``ctrl_clk_trunk_buf_0``, BUFx16f) drives a hand-placed trunk of three more such buffers on M6 and M7 to one
 root point in the middle of the window region, at about (113, 73) um. One tree is built below that point, clock
 gates included, and the macros' clock pins hang on the same tree as the registers. ``fab_clk`` enters at the west
-pin at y = 114.252 um and has its own small tree for the 73 flops of the fabric domain.
+pin at y = 114.252 um and has its own small tree for the 84 flops of the fabric domain.
 
 For the chip's clock balance the block looks like a tree of the insertion delays below. The port budgets count from
 the mean arrival at the block's registers (see Port budgets), so the registers that exchange data with the block
@@ -272,7 +272,7 @@ should be clocked at that mean arrival, and the chip should deliver ``ctrl_clk``
 those registers by that much. The specification's limits are 350 ps of insertion and 80 ps of skew for ``ctrl_clk``
 at SS.
 
-.. list-table:: Clock arrival at the registers, routed database of release-1.1
+.. list-table:: Clock arrival at the registers, routed database of release-1.2
    :header-rows: 1
    :widths: 12 8 16 30 14 20
 
@@ -284,47 +284,47 @@ at SS.
      - Port registers, worst from the mean (sign-off)
    * - ``ctrl_clk``
      - SS
-     - 312.5 ps
-     - flops 291.3 to 374.3 ps, macros 364.5 to 369.7 ps
-     - 83.0 ps flops, 83.0 ps with macros
-     - 22.5 ps
+     - 284.0 ps
+     - flops 271.3 to 344.2 ps, macros 338.3 to 347.5 ps
+     - 73.0 ps flops, 76.2 ps with macros
+     - 23.6 ps
    * - ``ctrl_clk``
      - TT
-     - 250.4 ps
+     - 223.6 ps
      - not measured
      - not measured
-     - 18.3 ps
+     - 17.3 ps
    * - ``ctrl_clk``
      - FF
-     - 217.8 ps
-     - flops 200.7 to 262.4 ps, macros 247.8 to 251.7 ps
-     - 61.7 ps flops, 61.7 ps with macros
-     - 16.3 ps
+     - 191.9 ps
+     - flops 183.0 to 227.7 ps, macros 223.9 to 232.2 ps
+     - 44.7 ps flops, 49.2 ps with macros
+     - 14.7 ps
    * - ``fab_clk``
      - SS
-     - 114.3 ps
-     - 119.4 to 144.8 ps
-     - 25.4 ps
-     - 20.5 ps
+     - 132.5 ps
+     - 135.4 to 158.6 ps
+     - 23.2 ps
+     - 15.5 ps
    * - ``fab_clk``
      - TT
-     - 89.6 ps
+     - 102.6 ps
      - not measured
      - not measured
-     - 18.5 ps
+     - 12.7 ps
    * - ``fab_clk``
      - FF
-     - 76.0 ps
-     - 78.0 to 100.4 ps
-     - 22.4 ps
-     - 17.6 ps
+     - 86.3 ps
+     - 88.0 to 104.3 ps
+     - 16.3 ps
+     - 11.2 ps
 
 The mean arrival is sign-off's figure from the whole sign-off run. It takes the midpoint of each register's early
 and late arrival and averages it over the registers. The late arrivals carry the 5% late derate of the constraints.
 They come from scripts/clock_report.tcl on the routed database, with parasitics extracted from the route, at SS and,
-with ``CHECK_CORNER=FF``, at FF. ``ctrl_clk`` insertion at SS is 374.3 ps on the flops and 369.7 ps on the macros,
-and skew 83.0 ps, so neither the 350 ps nor the 80 ps limit is met (release 1.0, on the RTL before the fixes of
-DR-18 to DR-21: 349.6 ps and 78.0 ps on the flops).
+with ``CHECK_CORNER=FF``, at FF. ``ctrl_clk`` insertion at SS is 344.2 ps on the flops and 347.5 ps on the macros,
+and skew 73.0 ps on the flops and 76.2 ps over flops and macros, so both the 350 ps and the 80 ps limit are met
+(release-1.1 missed both, with 374.3 ps and 83.0 ps on the flops).
 
 
 Port budgets
@@ -396,9 +396,9 @@ before the mean clock arrival, and that an output changes no earlier than that i
 covers its own registers' hold times. Every functional output is driven from a register, and no input reaches an
 output without passing a register.
 
-The whole sign-off run of release-1.1 passed the constraint checks (sdc, constrained and exceptions), and the
+The whole sign-off run of release-1.2 passed the constraint checks (sdc, constrained and exceptions), and the
 port registers lie within the limit about the mean (table above). The port paths are timed in its slack check,
-which fails on the pick loop inside the block (-93.0 ps at SS).
+which fails on the pick loop inside the block (-1.3 ps at SS, at 2 of 29,091 endpoints).
 
 
 Resets
@@ -500,25 +500,25 @@ Power and IR drop
 -----------------
 
 Power is measured by sign-off on the routed database at TT, with the activity of the testbench's workload run in
-its steady-state window from 3,309.4 to 13,309.4 ns (10 us, without register traffic). In release-1.1 it came to
-76.0 mW.
+its steady-state window from 3,309.4 to 13,309.4 ns (10 us, without register traffic). In release-1.2 it came to
+75.9 mW.
 
-.. list-table:: Power, whole sign-off run of release-1.1, TT, workload window
+.. list-table:: Power, whole sign-off run of release-1.2, TT, workload window
    :header-rows: 1
    :widths: 60 40
 
    * - Group
      - mW
    * - Macros (eight)
-     - 47.6
+     - 47.5
    * - Clock network
      - 12.3
    * - Sequential cells
-     - 9.1
+     - 9.2
    * - Combinational cells
-     - 6.9
+     - 7.0
    * - Total
-     - 76.0
+     - 75.9
 
 The plan takes each macro at 1.5 mW for IR analysis, as the specification does. Sign-off adds those 1.5 mW to each
 macro's own Liberty power, so each macro draws about 5.9 mW and the eight together 47.5 mW, most of the block's
@@ -526,7 +526,7 @@ power. The fakeregfile Liberty has a typical view only, and the activity comes f
 delays, so glitch power is left out. The power figure is therefore an estimate.
 
 The specification allows a static drop of 3% of the typical 0.7 V supply (21 mV) on each rail, measured with ideal
-supplies at the block's M9 pins. Sign-off on release-1.1's routed database reads 1.03% on VDD (7.2 mV at
+supplies at the block's M9 pins. Sign-off on release-1.2's routed database reads 1.03% on VDD (7.2 mV at
 ``u_desc_rd0``) and 1.37% on VSS (9.6 mV at ``u_desc_wr0``), both at the north-east macros. These rest on the power
 above and are estimates. The grid puts the M9 straps in pairs and adds M5 and M7 straps over every macro (commits
 276acdd and c08e2af). The earlier grid read 4.22% and 6.22% on route-split.
@@ -572,9 +572,9 @@ the reserved tracks of M5 and M6, which carry nothing of the block's.
 Clock nets above the final leaf buffers are routed on M6 and M7 only, vias and pin access aside, and that holds
 for both clocks. The reserved tracks are counted from the first track of each layer's grid, and the block keeps no
 wire, via, pin or strap on them, its supply shapes keeping the layer's spacing to a minimum-width wire on every
-reserved track. On release-1.1's routed database the rule report finds no shape on a reserved track, but 669 clock
-wire segments off M6 and M7 (on ``fab_clk`` near its pin and on the upper ``ctrl_clk`` nets), which stand in
-signoff/pending.
+reserved track. On release-1.2's routed database the rule report finds no shape on a reserved track, but 616 clock
+wire segments off M6 and M7 (five on the ``fab_clk`` tree, 24 to 49 um from the west edge, and the rest on the
+upper ``ctrl_clk`` nets), which stand in signoff/pending.
 
 
 Scan
@@ -589,7 +589,7 @@ either mode, so it must be stable before the first clock edge of a shift or a ca
 In ``shift`` both clocks run at 10 ns (100 MHz), and the scan ports are budgeted at 4.0 ns each way
 (constraints/papayo_bwr.shift.sdc).
 
-.. list-table:: Chains of release-1.1 (13,974 scan flops, scan_chains.tsv of its flow folder)
+.. list-table:: Chains of release-1.2 (13,976 scan flops, scan_chains.tsv of its flow folder)
    :header-rows: 1
    :widths: 25 20 15 40
 
@@ -597,11 +597,11 @@ In ``shift`` both clocks run at 10 ns (100 MHz), and the scan ports are budgeted
      - Clock
      - Flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 and 8
+   * - 0, 4, 8 and 12
      - ``ctrl_clk``
      - 869
      - inverted
-   * - 1 to 7 and 9 to 15
+   * - 1 to 3, 5 to 7, 9 to 11 and 13 to 15
      - ``ctrl_clk``
      - 868
      - same polarity
@@ -616,7 +616,7 @@ count. Each ``scan_in`` has a buffer, and each ``scan_out`` is gated with ``scan
 functional mode, with a buffer between each gate and its ``scan_out`` pin. Synchronizer flops are kept off the
 chain ends. The chains are stitched by location after
 global placement (flow/scan_stitch.tcl), which writes the order of every chain to scan_chains.tsv in the flow's
-results folder. Patterns must be made from that list of release-1.1. On its final database all 17 chains shift in
+results folder. Patterns must be made from that list of release-1.2. On its final database all 17 chains shift in
 the project's scan shift simulation.
 
 
@@ -631,30 +631,30 @@ Where the figures come from
      - Made by
      - Basis
    * - Pin and supply pin positions
-     - release-1.1's LEF abstract, scripts/pin_table.py
+     - release-1.2's LEF abstract, scripts/pin_table.py
      - Placed by script, the same in every run
    * - Clock arrival, skew, port registers
-     - release-1.1, whole sign-off run and scripts/clock_report.tcl (SS, and FF with ``CHECK_CORNER=FF``)
+     - release-1.2, whole sign-off run and scripts/clock_report.tcl (SS, and FF with ``CHECK_CORNER=FF``)
      - Extracted parasitics of the routed database. Macro clock pins time against a typical-only macro model.
    * - Port budgets and assumptions
      - constraints/ and signoff/papayo_bwr.limits.toml
      - The specification's
-   * - Power, 76.0 mW
-     - release-1.1, whole sign-off run
+   * - Power, 75.9 mW
+     - release-1.2, whole sign-off run
      - Estimate, from the typical-only macro Liberty with 1.5 mW added to each and zero-delay activity
    * - Static drop, 1.03% and 1.37%
-     - release-1.1, whole sign-off run
+     - release-1.2, whole sign-off run
      - Estimate, since it rests on the power above
    * - Scan chains
-     - release-1.1, flow/scan_stitch.tcl and the scan shift check on 6_final.odb
+     - release-1.2, flow/scan_stitch.tcl and the scan shift check on 6_final.odb
      - Lengths follow from the flop count
    * - Timing through the macros, and the block's late and early Liberty timing models
-     - release-1.1, and ``make views`` and ``make check-views`` on its database (10 of 10 items, ports within 1.0 ps)
+     - release-1.2, and ``make views`` and ``make check-views`` on its database (10 of 10 items, ports within 1.2 ps)
      - Estimate, since the fakeregfile Liberty has a typical view only and carries a 10% derate at every corner
    * - Routing, DRC and LVS around and over the macros
-     - release-1.1
+     - release-1.2
      - The kit's LEF abstract of each fakeregfile macro. The kit has no GDS for them, so their cells are empty
        in the block's GDS.
    * - The block's LEF abstract
-     - ``make views`` on release-1.1's database
+     - ``make views`` on release-1.2's database
      - The current M9 straps and pins
