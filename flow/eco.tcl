@@ -252,9 +252,10 @@ if {$mode eq "vt_swap"} {
     # extraction. ECO_SETUP_ROUNDS sets the count. On route-roots the first
     # two rounds took the extracted setup slack from -90.1 to -55.5 and
     # -42.0 ps; on the release run four rounds gave -60.2, -41.7, -39.4 and
-    # -25.6 ps, still gaining, so the default is six rounds; the loop ends
-    # early once setup is met.
-    set setup_rounds [expr {[env_var_exists_and_non_empty ECO_SETUP_ROUNDS] ? $::env(ECO_SETUP_ROUNDS) : 6}]
+    # -25.6 ps, still gaining. On release-1.2 six rounds reached -1.3 ps and
+    # the seventh +0.2 ps, so the default is eight rounds; the loop ends early
+    # once setup is met.
+    set setup_rounds [expr {[env_var_exists_and_non_empty ECO_SETUP_ROUNDS] ? $::env(ECO_SETUP_ROUNDS) : 8}]
     for {set round 1} {$round <= $setup_rounds} {incr round} {
         repair_timing_helper -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal -max_iterations $setup_iterations
