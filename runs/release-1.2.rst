@@ -148,3 +148,21 @@ convergence on release 1.1's netlist. Signal slew still misses at 342 pins at SS
 the clock-layer rule at 616 segments; no step was aimed at them here. The routed picture is
 runs/release-1.2-route.png (scripts/layout_image.tcl at 700 pixels, reduced to 64 colours with ImageMagick), and
 the placement by unit runs/release-1.2-units.png (the global-route database).
+
+Seventh ECO round: release-1.2-eco8
+-----------------------------------
+
+The ECO of a1f32c3's clone (the flow of bd6f2ce) ran again on release-1.2's detailed route, before its ECO
+(5_2_route.pre_eco.odb), with ``ECO_SETUP_ROUNDS=8``, followed by the final stages, ``make signoff``'s sign-off run
+and own checks, and ``make views`` and ``make check-views``. Rounds 1 to 6 repeated release-1.2's exactly, and the
+seventh met setup, where the loop stops::
+
+    eco: setup round 7, extracted setup WNS 0.2 ps, TNS 0 ps, hold WNS 0.4 ps, 754 cells swapped so far
+    eco: after setup WNS 0.2 ps, TNS 0 ps, hold WNS 3.2 ps, 790 cells swapped in threshold voltage, routes kept
+
+Sign-off read setup at SS as +0.17 ps and every other figure as release-1.2's (hold +3.2 ps at FF, signal slew at
+342 pins, clock slew 78.6 ps at 53 pins, 75.9 mW). Its verdict was ``SIGNOFF FAIL`` only because the open row for
+setup in that clone's list had nothing left under it (slack: "nothing fails under the pending row ... remove the
+row"); the row is removed since. The own checks gave the same results as release-1.2's (clock figures pass,
+616 clock segments off M6 and M7), and check-views passed 10 of 10, every port within 1.2 ps. cb20a62 makes eight
+rounds the default. This run started from release-1.2's routed database, not from a clean checkout.

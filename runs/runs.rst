@@ -337,3 +337,13 @@ One row per run of the flow that decided something. WNS and TNS are setup at the
      - router: 0 markers after 14 passes (1 h 23 min, 42.4 GB); sign-off DRC, LVS and routing pass
      - 15,039
      - release-1.2.rst
+   * - release-1.2-eco8
+     - cb20a62's ECO (eight setup rounds) on release-1.2's detailed route
+     - sign-off, own checks, views
+     - +0.17 by sign-off; +0.2 extracted after the seventh round
+     - 0
+     - +3.2 (FF)
+     - 0
+     - release-1.2's route kept; sign-off DRC, LVS and routing pass
+     - 15,039
+     - release-1.2.rst

@@ -13,8 +13,8 @@ papayo_bwr,exceptions,14
 papayo_bwr,hold_slack_ns,0.003214
 papayo_bwr,max_delays_ns,1.25
 papayo_bwr,period_ns,1.25
-papayo_bwr,power_mw,75.9432
-papayo_bwr,setup_slack_ns,-0.001268
+papayo_bwr,power_mw,75.9433
+papayo_bwr,setup_slack_ns,0.000167
 papayo_bwr,synth_cells,101010
 papayo_bwr,timed_endpoints,58491
 papayo_bwr,wire_length_um,1.14356e+06

@@ -36,12 +36,17 @@ commits change the testbench (the three cases of DR-22), documents and run recor
 on their own at a1f32c3 (`signoff run --only lock,design,bench,mutants,coverage`: 5 of 5 pass, every mutant
 caught). `make check-views` passed all 10 items on the run's views, every port within 1.2 ps at SS, TT and FF.
 
+A seventh ECO round on release-1.2's routed database (run release-1.2-eco8, the ECO of cb20a62) met setup: +0.17 ps at
+SS by sign-off, every other figure unchanged. Its sign-off run ended `SIGNOFF FAIL` only on the stale open row for
+setup, removed since, so with today's list it would read `SIGNOFF OPEN` on clocks and electrical. That run started
+from release-1.2's detailed route, not from a clean checkout.
+
 The first layout of ec87c3c was stopped after its clock tree at -374.4 ps. Its global placement had diverged in
 its last phase, and bd6f2ce stops placement before that point (runs/release-1.2.rst).
 
 | Target (the specification's) | Limit | Release 1.2 | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | -1.3 ps by sign-off (2 of 29,091 endpoints, TNS -2.2 ps), pick loop; -29.6 ps on the global routes, -91.1 ps extracted before the ECO | release-1.2, ec87c3c/bd6f2ce |
+| Setup at SS, 0.63 V, 100 C, 38 ps uncertainty, 5% OCV | WNS >= 0 | +0.17 ps by sign-off with seven ECO rounds (release-1.2-eco8); -1.3 ps with six (release-1.2, 2 of 29,091 endpoints); -29.6 ps on the global routes, -91.1 ps extracted before the ECO | release-1.2-eco8, cb20a62; release-1.2, bd6f2ce |
 | Hold, 10 ps uncertainty | WNS >= 0 | +3.2 ps at FF, +11.5 ps at TT, +20.0 ps at SS (func and shift) | release-1.2, ec87c3c/bd6f2ce |
 | Signal slew | 0.32 ns | 342 pins over at SS (137 TT, 103 FF), worst 0.470 ns | release-1.2, ec87c3c/bd6f2ce |
 | Clock slew at TT | 60 ps | 78.6 ps, 53 of 13,976 clock pins over | release-1.2, ec87c3c/bd6f2ce |
@@ -174,7 +179,7 @@ Tcl and GNU make.
 | `make views` | Hand-off views in build/views: GDS, LEF abstract, netlists, one SPEF and a late and an early Liberty model for each of SS, TT and FF (each corner in a session of its own), SDC, and a note of what rests on estimates |
 | `make check-views` | The views against the routed block: pin edges and layers, M9 supplies, reserved tracks, and port setup on the late and hold on the early model within 5 ps. On route-roots' views all 10 items pass, every port within 1.2 ps at SS, TT and FF (route-clkpad's within 1.1 ps) (route-s3-full's failed 6 at `mesh_req_ready`, before the output ports were buffered at their pins) |
 
-A clean clone of 81ad3de passed `make test` in 1,137 s (19.0 minutes) on this machine with an empty HOME. `make test`
+A clean clone of cb20a62 passed `.ci/run` (`make test`) in 1,268 s (21.1 minutes) on this machine with an empty HOME, beside a sign-off run. `make test`
 passed in 1,001 s (16.7 minutes) in the landing CI of commit 67edf78, and in 1,954 s at e35d11d,
 against the 20 minutes CI aims at (77 minutes at 21e88ad, before global placement in CI left out its timing- and
 routability-driven passes and the function checks moved beside the flow). The landing CI of 67edf78 is thus inside
@@ -203,8 +208,8 @@ clock tree, so a user of the constraints needs that file too.
 
 ## Known weaknesses
 
-- Setup misses by 1.3 ps on release-1.2 at two endpoints of the pick loop. The ECO's six swap rounds gained in
-  every round (-47.4 to -1.3 ps extracted), and no seventh round or buffering ECO ran in that run.
+- Setup is met by 0.17 ps only (release-1.2-eco8, seven swap rounds); release-1.2 itself, with six, missed by
+  1.3 ps at two endpoints of the pick loop. No clean-checkout run of cb20a62 has been made.
 - Clock slew at TT is 78.6 ps at 53 pins, signal slew misses at 342 pins at SS (worst 0.470 ns), and the clock
   trunk leaves M6 and M7 in 616 segments on release-1.2.
 - Global placement is sensitive to small netlist changes. On the first layout of ec87c3c its last phase diverged
